@@ -13,6 +13,8 @@ include flow/stage.mk
 -include flow/sme_engine.mk
 -include flow/targets.mk
 -include flow/sims.mk
+-include flow/flat.mk
+-include flow/handoff.mk
 
 .PHONY: help
 help:
@@ -59,7 +61,7 @@ ci:
 	$(MAKE) test
 	$(MAKE) -j 2 function
 	$(MAKE) place-tile early-tile
-	$(MAKE) place-engine early-engine
+	$(MAKE) place-engine early-engine TILE_ABSTRACT_SOURCE=build/sme_tile/4_cts_trial.odb
 	$(MAKE) check-targets check-targets-fault
 	$(MAKE) sim-xreset sim-xreset-fault sim-latency sim-latency-fault
 

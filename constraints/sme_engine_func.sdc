@@ -18,7 +18,12 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+
+# Drive the clock pins only in layout runs, because write_timing_model counts this driver into every arc of the engine views, so the view step sets timing_view to 1 and leaves it out.
+if {![info exists ::timing_view] || !$::timing_view} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk pclk}]
+}
 set_load 10 [all_outputs]
 
 # Window input, weight timing strobe and result stream
@@ -45,11 +50,12 @@ set_output_delay {*}$apb_outside -max 4000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # Scan inputs
-# Start scan_in on its chain's clock and bound it to one core clock period, because with scan_en low no flop takes SI, so this mode has no budget for these ports and the bound only keeps them constrained.
+# Give scan_in the stream inputs' budget from the mean register arrival of its chain's clock, because with scan_en low no flop takes SI, and a zero delay on the ideal clock made hold repair put 500 ps of buffers on each chain head.
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
-set_input_delay 0 -clock clk $core_scan_inputs
-set_input_delay 0 -clock pclk [get_ports {scan_in[10]}]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -max 400 $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_input_delay {*}$apb_outside -max 4000 [get_ports {scan_in[10]}]
+set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[10]}]
 
 # Asynchronous resets
 # Give each reset a zero delay on its own clock only so that its paths start, then bound them below.

@@ -462,8 +462,12 @@ lanes*, gave 3,184.6 um2 with 3,247 flip-flops. Scan flops add 0.0729 um2 each, 
 the tile holds 3,421 um2 of cells, and 50% utilization needs a core of 6,843 um2.
 Keeping the height to width ratio of the six-lane tile, on the site and row grid,
 sets the outline below. The engine outline follows from the tile and the channels,
-and is recorded in the run record *Engine placement and trial clock tree*. The
-outline is frozen at RTL freeze.
+and is recorded in the run record *Engine placement and trial clock tree*.
+
+The RTL and this outline are frozen. Both levels were synthesized, placed,
+routed and taken to GDS at this outline with the frozen RTL, and no report asked
+for an RTL change. A later RTL change needs a reason from a report, a review or a
+failing test, and is recorded with that reason.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -615,14 +619,24 @@ M9 mesh for power. The engine's pins are listed in Integration notes, Pins.
 Clock tree
 ==========
 
-The clock enters at the northeast corner. A trunk runs about 93 um down the east
-end to the middle channel. The spine runs about 650 um west along the middle
-channel on M6, at double width and spacing. Each tile column has one tap in the
-middle channel, which drives the clock pins of the two tiles above and below it.
-The taps near the root are padded to match the far ones, so every tile clock pin
-sees the same arrival within 20 ps. The control column has its own branch, about
-760 um from the pin, balanced to the tiles' registers. Balancing removes the
+The clock enters at the northeast corner. A trunk runs about 98 um down the east
+end to the middle channel and about 366 um west along it to the middle of the
+tile columns. The spine is a balanced tree along the middle channel on M6, at
+double width and spacing. Its root drives two branches to the middle of each
+half, each of those drives two branches to the middle of each pair of columns,
+and each of those drives one tap a column. Mirrored branches have equal wire and
+equal stages, so the tile clock pins match at every corner. Each tap drives the
+clock pins of the two tiles above and below it. The control column has its own
+branch from the root, balanced to the tiles' registers. Balancing removes the
 setup loss that an unbalanced east-to-west clock would put on every window hop.
+
+A first spine tapped each column on its way west, and padded the near taps with
+buffers to match the far ones at SS. That matched the tile clock pins within
+10.9 ps at SS but spread them over 46.0 ps at FF, because the far columns' delay
+is wire and the padding is cells, and only cell delay scales with the corner
+(run record *Engine clock tree and first route*). The balanced tree matched the
+tile clock pins within 2.2 ps at both corners after repair, with an insertion
+delay of 560.3 ps at SS (run record *Engine balanced tree*).
 
 .. list-table:: Clock budgets at SS
    :header-rows: 1

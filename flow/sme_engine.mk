@@ -62,7 +62,7 @@ $(eval $(call stage,$(ENGINE)/4_cts.odb,$(ENGINE)/3_place.odb $(ENGINE_CORNER_VI
 	$(ENGINE_ENV) $(ENGINE_OPENROAD) flow/sme_engine/cts.tcl > $(ENGINE)/4_cts.log 2>&1 || { tail -20 $(ENGINE)/4_cts.log; exit 1; } && \
 	flow/common/log_gate.sh $(ENGINE)/4_cts.log))
 
-.PHONY: global-route-engine route-engine final-engine gds-engine shift-timing-engine
+.PHONY: global-route-engine route-engine eco-engine final-engine gds-engine shift-timing-engine
 
 # global route with repair on the routed wires, judged before detailed route
 global-route-engine: $(ENGINE)/5_1_grt.odb
@@ -71,20 +71,36 @@ $(eval $(call stage,$(ENGINE)/5_1_grt.odb,$(ENGINE)/4_cts.odb $(ENGINE_CORNER_VI
 	$(ENGINE_ENV) $(ENGINE_OPENROAD) flow/sme_engine/global_route.tcl > $(ENGINE)/5_1_grt.log 2>&1 || { tail -20 $(ENGINE)/5_1_grt.log; exit 1; } && \
 	flow/common/log_gate.sh $(ENGINE)/5_1_grt.log))
 
+# Run detailed routing and the ECO with eight threads, pinned so that the
+# detailed router repeats its result
+ENGINE_ROUTE_OPENROAD := openroad -no_init -threads 8 -exit
+
 # detailed route on M2 to M7 and fill
 route-engine: $(ENGINE)/5_route.odb
 
 $(eval $(call stage,$(ENGINE)/5_route.odb,$(ENGINE)/5_1_grt.odb $(ENGINE_SCRIPTS) flow/sme_engine/route.tcl,\
-	$(ENGINE_ENV) $(ENGINE_OPENROAD) flow/sme_engine/route.tcl > $(ENGINE)/5_route.log 2>&1 || { tail -20 $(ENGINE)/5_route.log; exit 1; }))
+	$(ENGINE_ENV) $(ENGINE_ROUTE_OPENROAD) flow/sme_engine/route.tcl > $(ENGINE)/5_route.log 2>&1 || { tail -20 $(ENGINE)/5_route.log; exit 1; }))
+
+# Repair the last slew and hold misses on the routed database. The routed
+# database is extracted in a session of its own first.
+eco-engine: $(ENGINE)/6_eco.odb
+
+$(eval $(call stage,$(ENGINE)/6_eco.odb,$(ENGINE)/5_route.odb $(ENGINE_CORNER_VIEWS) $(ENGINE_CORNER_SCRIPTS) constraints/sme_engine_func.sdc flow/common/eco.tcl flow/common/eco_retry.sh flow/sme_engine/eco_extract.tcl flow/sme_engine/eco.tcl,\
+	$(ENGINE_ENV) $(ENGINE_OPENROAD) flow/sme_engine/eco_extract.tcl > $(ENGINE)/6_eco_extract.log 2>&1 || { tail -20 $(ENGINE)/6_eco_extract.log; exit 1; } && \
+	$(ENGINE_ENV) flow/common/eco_retry.sh $(ENGINE)/6_eco.log $(ENGINE_ROUTE_OPENROAD) flow/sme_engine/eco.tcl || { tail -20 $(ENGINE)/6_eco.log; exit 1; } && \
+	flow/common/log_gate.sh $(ENGINE)/6_eco.log))
 
 # final database and DEF, extracted timing and the routed picture
 final-engine: $(ENGINE)/final.odb
 
-$(eval $(call stage,$(ENGINE)/final.odb,$(ENGINE)/5_route.odb $(ENGINE_CORNER_VIEWS) $(ENGINE_CORNER_SCRIPTS) constraints/sme_engine_func.sdc flow/sme_engine/final.tcl flow/sme_engine/route_image.tcl,\
+$(eval $(call stage,$(ENGINE)/final.odb,$(ENGINE)/6_eco.odb $(ENGINE_CORNER_VIEWS) $(ENGINE_CORNER_SCRIPTS) constraints/sme_engine_func.sdc flow/sme_engine/final.tcl flow/sme_engine/route_image.tcl,\
 	$(ENGINE_ENV) $(ENGINE_OPENROAD) flow/sme_engine/final.tcl > $(ENGINE)/final.log 2>&1 || { tail -20 $(ENGINE)/final.log; exit 1; } && \
 	flow/common/log_gate.sh $(ENGINE)/final.log && \
 	QT_QPA_PLATFORM=offscreen $(ENGINE_OPENROAD) flow/sme_engine/route_image.tcl > $(ENGINE)/route_image.log 2>&1 && \
 	convert $(ENGINE)/route.png -colors 32 $(ENGINE)/route.png))
+
+# The final stage writes the extraction beside the database
+$(ENGINE)/final.spef: $(ENGINE)/final.odb ;
 
 # GDS from the final DEF, with the tile layout once the tile build has written it
 gds-engine: $(ENGINE)/final.gds

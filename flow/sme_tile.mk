@@ -45,8 +45,12 @@ cts-tile-trial: $(TILE)/4_cts_trial.odb
 $(eval $(call stage,$(TILE)/4_cts_trial.odb,flow/sme_tile/cts_trial.tcl $(TILE_COMMON) $(TILE)/3_place.odb,\
 	$(TILE_OPENROAD) -log $(TILE)/4_cts_trial.log flow/sme_tile/cts_trial.tcl > /dev/null))
 
-# abstract and timing views for the engine, from the latest database
-TILE_ABSTRACT_SOURCE ?= $(TILE)/4_cts_trial.odb
+# Abstract and timing views for the engine, from the final database with
+# its extraction. A run that needs the engine before the tile is routed
+# gives TILE_ABSTRACT_SOURCE=$(TILE)/4_cts_trial.odb, whose views carry
+# placement estimates.
+TILE_ABSTRACT_SOURCE ?= $(TILE)/final.odb
+TILE_ABSTRACT_SPEF := $(if $(filter %/final.odb,$(TILE_ABSTRACT_SOURCE)),$(TILE)/final.spef)
 TILE_VIEW_FILES := $(TILE)/sme_tile.lef $(TILE)/sme_tile_ss.lib $(TILE)/sme_tile_tt.lib $(TILE)/sme_tile_ff.lib
 
 abstract-tile: $(TILE_VIEW_FILES)
@@ -54,8 +58,8 @@ abstract-tile: $(TILE_VIEW_FILES)
 $(eval $(call stage,$(TILE)/sme_tile.lef,flow/sme_tile/abstract_lef.tcl $(TILE_ABSTRACT_SOURCE),\
 	TILE_DATABASE=$(TILE_ABSTRACT_SOURCE) $(TILE_OPENROAD) -log $(TILE)/abstract_lef.log flow/sme_tile/abstract_lef.tcl > /dev/null))
 
-$(foreach corner,ss tt ff,$(eval $(call stage,$(TILE)/sme_tile_$(corner).lib,flow/sme_tile/abstract_lib.tcl $(TILE_COMMON) $(TILE_ABSTRACT_SOURCE),\
-	TILE_DATABASE=$(TILE_ABSTRACT_SOURCE) TILE_CORNER=$(corner) $(TILE_OPENROAD) -log $(TILE)/abstract_$(corner).log flow/sme_tile/abstract_lib.tcl > /dev/null)))
+$(foreach corner,ss tt ff,$(eval $(call stage,$(TILE)/sme_tile_$(corner).lib,flow/sme_tile/abstract_lib.tcl $(TILE_COMMON) $(TILE_ABSTRACT_SOURCE) $(TILE_ABSTRACT_SPEF),\
+	TILE_DATABASE=$(TILE_ABSTRACT_SOURCE) TILE_SPEF=$(TILE_ABSTRACT_SPEF) TILE_CORNER=$(corner) $(TILE_OPENROAD) -log $(TILE)/abstract_$(corner).log flow/sme_tile/abstract_lib.tcl > /dev/null)))
 
 # Run the stages from the clock tree on with eight threads, pinned so that
 # the detailed router repeats its result
@@ -89,9 +93,9 @@ $(eval $(call stage,$(TILE)/5_route.odb,flow/sme_tile/route.tcl flow/common/chec
 # the detailed router's thread count.
 eco-tile: $(TILE)/6_eco.odb
 
-$(eval $(call stage,$(TILE)/6_eco.odb,flow/sme_tile/eco_extract.tcl flow/sme_tile/eco.tcl flow/common/checks.tcl $(TILE_COMMON) $(TILE)/5_route.odb,\
+$(eval $(call stage,$(TILE)/6_eco.odb,flow/sme_tile/eco_extract.tcl flow/sme_tile/eco.tcl flow/common/eco.tcl flow/common/eco_retry.sh flow/common/checks.tcl $(TILE_COMMON) $(TILE)/5_route.odb,\
 	$(TILE_OPENROAD) -log $(TILE)/6_eco_extract.log flow/sme_tile/eco_extract.tcl > /dev/null && \
-	$(TILE_ROUTE_OPENROAD) -log $(TILE)/6_eco.log flow/sme_tile/eco.tcl > /dev/null && \
+	flow/common/eco_retry.sh $(TILE)/6_eco.log $(TILE_ROUTE_OPENROAD) flow/sme_tile/eco.tcl && \
 	flow/common/log_gate.sh $(TILE)/6_eco.log))
 
 # final database and DEF from the ECO, then extracted timing
@@ -101,6 +105,9 @@ $(eval $(call stage,$(TILE)/final.odb,flow/sme_tile/final.tcl flow/sme_tile/rout
 	$(TILE_ROUTE_OPENROAD) -log $(TILE)/final.log flow/sme_tile/final.tcl > /dev/null && \
 	QT_QPA_PLATFORM=offscreen $(TILE_OPENROAD) -log $(TILE)/route_image.log flow/sme_tile/route_image.tcl > /dev/null && \
 	convert $(TILE)/route.png -colors 32 $(TILE)/route.png))
+
+# The final stage writes the extraction beside the database
+$(TILE)/final.spef: $(TILE)/final.odb ;
 
 # GDS from the final DEF
 gds-tile: $(TILE)/final.gds

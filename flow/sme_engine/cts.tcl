@@ -115,9 +115,18 @@ dict for {column pins} $tile_pins {
   dict set tap_x $column [expr {$sum / [llength $pins]}]
 }
 set trunk_length [expr {$top_y - $middle_y}]
-set path_length [expr {$trunk_length + $pin_x - $control_x}]
 
-# Point at a distance along the trunk and the spine
+# Split the columns into a balanced tree along the middle channel. Each
+# node stands at the mean of its columns' taps, so mirrored branches have
+# equal wire and equal stages. A spine that tapped each column on its way
+# west was balanced by padding cells at SS, and the tile clock pins then
+# spread 46 ps at FF, since wire delay does not scale with the corner as
+# cell delay does.
+set columns [lsort -integer [dict keys $tap_x]]
+set root_x [list_mean [dict values $tap_x]]
+set path_length [expr {$trunk_length + $pin_x - $root_x}]
+
+# Point at a distance along the trunk and west along the channel
 proc path_point {distance} {
   global pin_x top_y middle_y trunk_length
   if {$distance <= $trunk_length} {
@@ -126,36 +135,63 @@ proc path_point {distance} {
   return [list [expr {$pin_x - ($distance - $trunk_length)}] $middle_y]
 }
 
-# Place the repeaters down the east end and west along the middle channel
-set spine_nets {}
+# Place repeaters down the east end and west to the root of the tree
+set tree_nets {}
 set net $clock_net
 set index 0
 for {set distance 0} {$distance < $path_length - 0.5 * $spine_step} {set distance [expr {$distance + $spine_step}]} {
   set net [clock_buffer clock_spine_$index $spine_buffer {*}[path_point $distance] $net]
-  lappend spine_nets [list $distance $net]
+  lappend tree_nets $net
   incr index
 }
+set root_net [clock_buffer clock_root $spine_buffer $root_x $middle_y $net]
+lappend tree_nets $root_net
 
-# Tap each column from the spine segment that passes over it
-dict for {column x} $tap_x {
-  set distance [expr {$trunk_length + $pin_x - $x}]
-  set source [lindex $spine_nets 0 1]
-  foreach item $spine_nets {
-    if {[lindex $item 0] <= $distance} {
-      set source [lindex $item 1]
+# Run a branch along the channel with repeaters every spine step and a
+# buffer at its end. Lengths are rounded to 0.1 um so that mirrored
+# branches get the same number of repeaters.
+proc channel_branch {name source x_from x_to master} {
+  global middle_y spine_step spine_buffer tree_nets
+  set length [expr {round(abs($x_to - $x_from) * 10.0) / 10.0}]
+  set repeaters [expr {max(0, int(ceil($length / $spine_step)) - 1)}]
+  set net $source
+  for {set index 1} {$index <= $repeaters} {incr index} {
+    set x [expr {$x_from + ($x_to - $x_from) * $index / ($repeaters + 1.0)}]
+    set net [clock_buffer ${name}_repeater_$index $spine_buffer $x $middle_y $net]
+    lappend tree_nets $net
+  }
+  set net [clock_buffer $name $master $x_to $middle_y $net]
+  lappend tree_nets $net
+  return $net
+}
+
+# Halve the columns at each node down to one tap a column
+proc tree_node {name source x group} {
+  global tap_x tap_buffer spine_buffer tile_pins
+  set half [expr {[llength $group] / 2}]
+  foreach part [list [lrange $group 0 [expr {$half - 1}]] [lrange $group $half end]] side {west east} {
+    if {[llength $part] == 1} {
+      set column [lindex $part 0]
+      set tap_net [channel_branch clock_tap_c$column $source $x [dict get $tap_x $column] $tap_buffer]
+      foreach iterm [dict get $tile_pins $column] {
+        $iterm connect $tap_net
+      }
+      continue
     }
-  }
-  set tap_net [clock_buffer clock_tap_c$column $tap_buffer $x $middle_y $source]
-  foreach iterm [dict get $tile_pins $column] {
-    $iterm connect $tap_net
+    set part_x [list_mean [lmap column $part {dict get $tap_x $column}]]
+    set net [channel_branch ${name}_$side $source $x $part_x $spine_buffer]
+    tree_node ${name}_$side $net $part_x $part
   }
 }
-foreach item $spine_nets {
-  assign_ndr -ndr clock_spine -net [[lindex $item 1] getName]
-}
+tree_node clock_node $root_net $root_x $columns
 
-# Control column branch at the west end of the spine
-set control_net [clock_buffer clock_control $control_root_buffer $control_x $middle_y [lindex $spine_nets end 1]]
+# Control column branch from the root west to the column
+set control_net [channel_branch clock_control $root_net $root_x $control_x $control_root_buffer]
+foreach item [lrange $tree_nets 0 end-1] {
+  assign_ndr -ndr clock_spine -net [$item getName]
+}
+puts [format "clock: trunk %.1f um and %.1f um west to the tree root, %d tree nets" \
+  $trunk_length [expr {$pin_x - $root_x}] [llength $tree_nets]]
 foreach iterm $gate_pins {
   $iterm connect $control_net
 }

@@ -18,7 +18,13 @@ if {[llength [get_cells -quiet clkbuf_*]] > 0} {
 }
 read_sdc constraints/sme_tile_flow.sdc
 set_platform_rc
-estimate_parasitics -placement
+
+# Annotate the routed tile from its extraction, a placed one from placement
+if {[info exists ::env(TILE_SPEF)] && $::env(TILE_SPEF) ne ""} {
+  read_spef $::env(TILE_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name sme_tile_$corner -cell_name sme_tile $output.tmp
 file rename -force $output.tmp $output

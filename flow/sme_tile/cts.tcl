@@ -272,10 +272,59 @@ foreach buffer [get_cells -filter "ref_name =~ BUF*" input*] {
 }
 estimate_parasitics -placement
 
-# Repair slew and capacitance, setup, then hold at both corners
+# Put the hold delay of each shared input ahead of its port buffer. Hold
+# repair put a BUFx2 behind the port buffer, driving all eight copies of a
+# window bit, and that net's 190 ps of slew took 9 ps of setup at SS after
+# routing. A BUFx2 RVT ahead of the buffer adds about 11 ps at FF and 25 ps
+# at SS. The count leaves 60 ps of setup at SS for the routed wires.
+proc port_path_slack {pin min_max scene} {
+  set slack inf
+  foreach path_end [find_timing_paths -through $pin -path_delay $min_max -scenes $scene \
+    -group_path_count 1 -endpoint_path_count 1] {
+    set slack [sta::time_sta_ui [$path_end slack]]
+  }
+  return $slack
+}
+
+set hold_target 12.0
+set delay_step 11.0
+set setup_step 25.0
+set setup_floor 60.0
+set port_delay_buffers 0
+foreach buffer [get_cells -filter "ref_name =~ BUF*" input*] {
+  set input [get_pins -of_objects $buffer -filter "direction == input"]
+  set output [get_pins -of_objects $buffer -filter "direction == output"]
+  set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+  if {[llength $loads] <= 4} {
+    continue
+  }
+  set hold [port_path_slack $input min FF]
+  set setup [port_path_slack $input max SS]
+  if {$hold >= $hold_target} {
+    continue
+  }
+  set count [expr {int(ceil(($hold_target - $hold) / $delay_step))}]
+  set room [expr {int(floor(($setup - $setup_floor) / $setup_step))}]
+  set count [expr {max(0, min($count, $room))}]
+  set box [[sta::sta_to_db_inst $buffer] getBBox]
+  set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -load_pins $input -buffer_cell BUFx2_ASAP7_75t_R -location $location \
+      -buffer_name port_hold -net_name port_hold_net
+    incr port_delay_buffers
+  }
+  puts [format "hold: %s hold %.1f setup %.1f, %d delay buffers" [get_full_name $buffer] $hold $setup $count]
+}
+puts "hold: $port_delay_buffers delay buffers ahead of port buffers"
+detailed_placement
+estimate_parasitics -placement
+
+# Repair slew and capacitance, setup, then hold at both corners. The hold
+# margin leaves room for the few ps that flat timing reads worse inside a
+# tile than the tile reads alone.
 repair_design
 repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 repair_timing -setup -skip_last_gasp
 global_connect
 detailed_placement

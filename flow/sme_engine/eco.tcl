@@ -1,0 +1,68 @@
+# sme_engine slew, setup and hold ECO on the routed database
+
+source [file join [file dirname [info script]] timing.tcl]
+source $::env(PROJECT_ROOT)/flow/common/eco.tcl
+
+# The extractor names inner nodes of the padded tap nets like pins, which
+# the SPEF reader warns about.
+suppress_message STA 1652
+
+read_engine_corners $engine_build/5_route.odb
+set block [ord::get_db_block]
+foreach corner {SS FF} {
+  read_spef -corner $corner $engine_build/6_eco_routed.spef
+}
+read_engine_constraints
+report_tile_timing "routed"
+report_check_types -max_slew -max_capacitance -violators
+
+# Take the fill out and note each cell's master and place
+remove_fillers
+set before [eco_snapshot $block]
+
+# global route guides of the routed nets
+set_routing_layers -signal M2-M7 -clock M5-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -start_incremental
+
+# Repair slew and capacitance on the extracted wires, then setup. The scan
+# enable is freed while repair_design runs, as in the clock tree stage.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -skip_last_gasp -repair_tns 100
+
+# Delay buffers in front of each pin below 5 ps of hold at FF, one BUFx2
+# RVT for each 10 ps missing, while 40 ps of setup at SS remains
+set hold_buffers [eco_hold_buffers 5.0 BUFx2_ASAP7_75t_R 10.0 25.0 40.0]
+
+# Legalize the new and resized cells, then route every net near them again
+join_control_fence
+eco_legalize $block $before
+set changed [eco_changed_insts $block $before]
+set rerouted [lsort -unique [concat [eco_release_wires $block $changed 1.0] [eco_release_pins $block]]]
+puts "eco: [llength $changed] new, resized or moved cells, [llength $hold_buffers] hold buffers, [llength $rerouted] nets rerouted"
+global_route -end_incremental -congestion_report_file $engine_build/6_eco_congestion.rpt
+detailed_route -output_drc $engine_build/6_eco_drc.rpt -droute_end_iter 40 -verbose 1
+set violations [drt::detailed_route_num_drvs]
+
+# Fill again with each flavour's plain fill, as the route stage does
+set fillers {}
+foreach tag {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# Report with the routed extraction on unchanged nets. The new nets have no
+# parasitics here, and the final stage extracts the whole layout again.
+report_engine_cells $block
+report_tile_timing "eco"
+puts "eco: $violations violations after detailed route"
+write_db_atomic $engine_build/6_eco.odb
+
+# Stop on a routing violation
+if {$violations > 0} {
+  error "eco: $violations routing violations in $engine_build/6_eco_drc.rpt"
+}

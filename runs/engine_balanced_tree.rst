@@ -1,0 +1,57 @@
+Engine balanced tree
+====================
+
+This run built the engine's clock tree with the balanced spine on the placed
+database of the first route (*Engine clock tree and first route*), with the same
+tile views from the seven-lane trial tree. It ran ``flow/sme_engine/cts.tcl``
+alone and stopped after the tree's timing repair, to judge the tree before the
+engine is placed again on the routed tile's views.
+
+Clock tree
+----------
+
+The trunk runs 97.5 um down the east end and 366.3 um west along the middle
+channel to the root, at the mean of the eight tap positions. The root drives a
+branch to the middle of each half, each of those a branch to the middle of each
+pair of columns, and each of those one tap. Branches of the same level have the
+same length and the same number of BUFx12f repeaters. The control column hangs
+from the root.
+
+.. list-table:: Clock after repair, func
+   :header-rows: 1
+
+   * - Corner
+     - Tile pin spread
+     - Insertion
+     - Skew, all registers
+     - Control column
+   * - SS
+     - 2.2 ps (368.1 to 370.3)
+     - 560.3 ps
+     - 70.2 ps
+     - 529.6 to 560.3 ps
+   * - FF
+     - 2.2 ps (220.8 to 223.0)
+     - 340.1 ps
+     - 36.7 ps
+     - 320.3 to 340.1 ps
+
+Against the first route's tree at the same stage (12.1 ps at SS and 9.1 ps at
+FF, 46.0 ps at FF once extracted), the tile clock pins now match at both corners
+without pad buffers on the taps.
+
+Timing
+------
+
+After repair, hold is +13.9 ps at SS and +1.2 ps at FF. Setup in the ``clk``
+group is +48.4 ps at SS. Setup in the path delay group is -39.7 ps, on two
+chain heads in the result FIFO: the functional SDC started ``scan_in`` at zero
+delay on the ideal clock, hold repair put about 500 ps of buffers on those paths
+to reach the registers' 530 ps of clock latency, and the one-period bound of
+``set_max_delay`` then failed. The functional SDC now gives ``scan_in`` the
+stream inputs' budget from the mean register arrival of its chain's clock.
+
+Decision
+--------
+
+The balanced tree replaces the spine with padded taps in the engine flow.
