@@ -108,6 +108,33 @@ corner named. A dash means that the stage reached does not give the figure.
      - 0
      - 0
      - hold buffers 3.92%
+   * - Engine balanced tree, first run
+     - engine
+     - clock tree, repaired
+     - -39.7 (path delay group; clk +48.4)
+     - -64.5
+     - +1.2 (FF)
+     - -
+     - -
+     - -
+   * - Engine balanced tree, on the routed tile's views
+     - engine
+     - clock tree, repaired
+     - +48.4
+     - 0
+     - +2.0 (FF)
+     - -
+     - -
+     - 3,470 um2 of engine cells
+   * - Tile port hold delay and setup ECO
+     - tile
+     - GDS after the ECO, extracted
+     - +4.9
+     - 0
+     - +1.7 (FF)
+     - 0
+     - 0
+     - 3,816 um2, 56%
 
 Records:
 
@@ -117,5 +144,7 @@ Records:
 - *Tile clock tree, routing and first sign-off* (tile_first_signoff.rst): the first whole sign-off of the tile.
 - *Tile hold ECO* (tile_hold_eco.rst): the scripted hold ECO on the routed tile.
 - *Engine clock tree and first route* (engine_first_route.rst): the engine's top tree and routing.
+- *Engine balanced tree* (engine_balanced_tree.rst): the balanced spine that matches the tile clock pins at both corners.
+- *Tile port hold delay and setup ECO* (tile_port_hold.rst): hold delay ahead of the port buffers and the setup and hold ECO, met at SS and FF.
 
 Pictures of the placed tile and engine and of the routed tile are in img/.

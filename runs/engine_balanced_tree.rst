@@ -51,6 +51,19 @@ to reach the registers' 530 ps of clock latency, and the one-period bound of
 ``set_max_delay`` then failed. The functional SDC now gives ``scan_in`` the
 stream inputs' budget from the mean register arrival of its chain's clock.
 
+Second run on the routed tile's views
+-------------------------------------
+
+With the functional SDC's new ``scan_in`` budget and the views of the routed,
+extracted tile (*Tile port hold delay and setup ECO*), the engine was synthesized
+and placed again and the same tree built (``make global-route-engine``, stopped
+here at the clock tree's figures). Tile clock pins spread 2.1 ps at SS (359.9 to
+362.0 ps) and 2.2 ps at FF. Insertion is 560.3 ps at SS, and skew over all
+registers 67.2 ps at SS and 31.5 ps at FF. Setup is +48.4 ps at SS and hold
++15.9 ps at SS and +2.0 ps at FF, with no path delay miss left. The engine's own
+cells are 23,237 (3,470.1 um2), hold buffers 2.69% of their area and SLVT 23.65%
+of them.
+
 Decision
 --------
 
