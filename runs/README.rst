@@ -128,7 +128,7 @@ corner named. A dash means that the stage reached does not give the figure.
      - 3,470 um2 of engine cells
    * - Tile port hold delay and setup ECO
      - tile
-     - GDS after the ECO, extracted
+     - GDS after the ECO, whole sign-off PASS
      - +4.9
      - 0
      - +1.7 (FF)

@@ -1,0 +1,14 @@
+name,figure,value
+sme_tile,bench_pass_cycles,64
+sme_tile,cell_area_um2,3816.2
+sme_tile,core_area_um2,6841.59
+sme_tile,die_area_um2,7204.34
+sme_tile,excepted_endpoints,0
+sme_tile,exceptions,2
+sme_tile,hold_slack_ns,0.001274
+sme_tile,period_ns,1
+sme_tile,power_mw,13.7664
+sme_tile,setup_slack_ns,0.004301
+sme_tile,synth_cells,24374
+sme_tile,timed_endpoints,13436
+sme_tile,wire_length_um,112312

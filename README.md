@@ -4,7 +4,7 @@ Juneberry-SME is a balanced-sparsity INT8 matrix-vector engine for batch-one LLM
 
 ![Engine after placement, control column on the west](runs/img/sme_engine_place.png)
 
-The design is not signed off. The tile is routed to GDS and its whole sign-off run is recorded in `runs/signoff.csv` (see Status). The engine's flow now builds a balanced clock tree along the middle channel, which matched the tile clock pins within 2.2 ps at SS and FF after repair; the engine has not yet been routed again with it, and its last routed database misses hold at FF by 40.2 ps.
+The design is not signed off as a whole. The tile (`sme_tile`) is signed off: its whole sign-off run gave SIGNOFF PASS, with setup +4.3 ps at SS and hold +1.3 ps at FF, and its figures are in `runs/signoff.csv`. The engine's flow now builds a balanced clock tree along the middle channel, which matched the tile clock pins within 2.2 ps at SS and FF after repair; the engine has not yet been routed again with it, and its last routed database misses hold at FF by 40.2 ps.
 
 ## Targets and results
 
@@ -18,15 +18,15 @@ The design is not signed off. The tile is routed to GDS and its whole sign-off r
 | Insertion delay | at most 595 ps | 548 ps at SS after extraction; 560.3 ps with the balanced tree after repair | *Engine clock tree and first route*, *Engine balanced tree* |
 | Block skew | at most 100 ps | 96.9 ps at SS, 103.0 ps at FF after extraction, open; 70.2 ps at SS and 36.7 ps at FF with the balanced tree after repair | *Engine clock tree and first route*, *Engine balanced tree* |
 | Tile clock latency | 120 to 200 ps | 152.5 to 172.1 ps at SS, extracted | *Tile port hold delay and setup ECO* |
-| Tile routed timing | setup and hold met at SS and FF | setup +4.9 ps at SS, hold +1.7 ps at FF, extracted | *Tile port hold delay and setup ECO* |
+| Tile routed timing | setup and hold met at SS and FF | setup +4.9 ps at SS, hold +1.7 ps at FF after the flow's extraction; +4.3 ps and +1.3 ps in sign-off | *Tile port hold delay and setup ECO*, `runs/signoff.csv` |
 | Engine routed timing | setup and hold met at SS and FF | setup +34.0 ps at SS, hold -40.2 ps at FF, open, before the balanced tree | *Engine clock tree and first route* |
 | Hold buffers | under 8% of cell area | tile 3.26% | *Tile port hold delay and setup ECO* |
 | SLVT | at most 28% of cells | tile 2.30% | *Tile port hold delay and setup ECO* |
-| Static IR drop | 1% in the tile, 2% at the top | tile 0.31% | *Tile clock tree, routing and first sign-off* |
+| Static IR drop | 1% in the tile, 2% at the top | tile 0.31% (VSS), 0.30% (VDD) | tile sign-off run in `runs/signoff.csv` |
 | Tile DRC and LVS | clean | clean | tile sign-off run in `runs/signoff.csv` |
 | Window latency | at most 12 cycles | 11 cycles (182 windows) or 12 with a window ahead in the skid buffer (496) | `make sim-latency` |
 | Line and branch coverage | 90% | passed | signoff coverage |
-| Mutants | 26 of 30 and 14 of 20 | passed, one survivor | signoff mutants |
+| Mutants | 26 of 30 and 14 of 20 | tile: 29 of 30 and 15 of 20 caught | tile sign-off run |
 
 The engine's hold buffers, SLVT share and IR drop, flat timing and the model-to-flat comparison have not been run yet. The runs are listed in [runs/README.rst](runs/README.rst), and the specification is in [doc/](doc/spec.rst).
 
@@ -34,7 +34,7 @@ The engine's hold buffers, SLVT share and IR drop, flat timing and the model-to-
 
 The RTL and the outline are frozen (tile die 79.65 x 90.45 um, core 77.49 x 88.29 um; engine die 759.9 x 199.3 um, core 757.7 x 197.1 um; see the specification, Outline). A later RTL change needs a reason from a report, a review or a failing test.
 
-Closed: the specification and reference model, the RTL at full size with `LANES = 7`, the testbench with twelve runs, coverage and mutants in CI, constraints for `func` and `shift` at both levels, both levels placed on their designed floorplans with scan stitched, and the tile routed to GDS with a scripted setup and hold ECO stage. The four-state reset run, the window latency run and the scan shift run through all 11 chains pass.
+Closed: the specification and reference model, the RTL at full size with `LANES = 7`, the testbench with twelve runs, coverage and mutants in CI, constraints for `func` and `shift` at both levels, both levels placed on their designed floorplans with scan stitched, and the tile routed to GDS with a scripted setup and hold ECO stage and signed off (SIGNOFF PASS, every check). The four-state reset run, the window latency run and the scan shift run through all 11 chains pass.
 
 Open: the engine's rebuild on the signed-off tile with the balanced clock tree, its ECO stage and its whole sign-off; flat timing (`make flat-timing`) and the model-to-flat comparison (`make check-model-flat`) on that engine; the hand-off package (`make handoff`) from it. Each miss is listed in `signoff/pending`. `make signoff` rebuilds both levels and runs the sign-off and the project's own checks; it has not yet run whole from a clean checkout.
 
