@@ -119,13 +119,13 @@ corner named. A dash means that the stage reached does not give the figure.
      - -
    * - Engine balanced tree, on the routed tile's views
      - engine
-     - clock tree, repaired
-     - +48.4
+     - global route, repaired (insertion 596.9 ps, over)
+     - +43.4
      - 0
-     - +2.0 (FF)
+     - +2.8 (FF)
+     - 0
      - -
-     - -
-     - 3,470 um2 of engine cells
+     - 3,501 um2 of engine cells
    * - Tile port hold delay and setup ECO
      - tile
      - GDS after the ECO, whole sign-off PASS

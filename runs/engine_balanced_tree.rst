@@ -64,6 +64,15 @@ registers 67.2 ps at SS and 31.5 ps at FF. Setup is +48.4 ps at SS and hold
 cells are 23,237 (3,470.1 um2), hold buffers 2.69% of their area and SLVT 23.65%
 of them.
 
+The same run went on through global routing with repair. There, the tile
+clock pins spread 1.1 ps at SS and 1.4 ps at FF, and hold was +17.9 ps at SS
+and +2.8 ps at FF after repair, setup +43.4 ps at SS. The control column came
+out later than at the tree: 549.0 to 596.9 ps at SS against tile registers at
+503.6 to 534.9 ps, so insertion was 596.9 ps, over the 595 ps limit, and skew
+93.2 ps at SS (60.7 ps at FF). Hold buffers were 3.51% of the engine's cell
+area and SLVT 23.23% of its cells. The control column branch now starts one
+stage ahead of the tree's root.
+
 Decision
 --------
 

@@ -144,7 +144,8 @@ for {set distance 0} {$distance < $path_length - 0.5 * $spine_step} {set distanc
   lappend tree_nets $net
   incr index
 }
-set root_net [clock_buffer clock_root $spine_buffer $root_x $middle_y $net]
+set trunk_net $net
+set root_net [clock_buffer clock_root $spine_buffer $root_x $middle_y $trunk_net]
 lappend tree_nets $root_net
 
 # Run a branch along the channel with repeaters every spine step and a
@@ -185,8 +186,10 @@ proc tree_node {name source x group} {
 }
 tree_node clock_node $root_net $root_x $columns
 
-# Control column branch from the root west to the column
-set control_net [channel_branch clock_control $root_net $root_x $control_x $control_root_buffer]
+# Control column branch from the trunk, one stage ahead of the root. From
+# the root, the column's 128-register branches came 35 ps after the tile
+# registers on the global routes, and insertion reached 596.9 ps at SS.
+set control_net [channel_branch clock_control $trunk_net $root_x $control_x $control_root_buffer]
 foreach item [lrange $tree_nets 0 end-1] {
   assign_ndr -ndr clock_spine -net [$item getName]
 }
