@@ -126,6 +126,15 @@ corner named. A dash means that the stage reached does not give the figure.
      - 0
      - -
      - 3,501 um2 of engine cells
+   * - Engine balanced tree, control branch ahead of the root
+     - engine
+     - global route, repaired (hold buffers 9.21%, over)
+     - +52.3
+     - 0
+     - +3.0 (FF)
+     - 0
+     - -
+     - 3,726 um2 of engine cells
    * - Tile port hold delay and setup ECO
      - tile
      - GDS after the ECO, whole sign-off PASS

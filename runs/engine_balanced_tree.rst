@@ -73,6 +73,23 @@ out later than at the tree: 549.0 to 596.9 ps at SS against tile registers at
 area and SLVT 23.23% of its cells. The control column branch now starts one
 stage ahead of the tree's root.
 
+Third run, control branch ahead of the root
+-------------------------------------------
+
+With the control branch taken from the trunk, the tree after repair gave tile
+clock pins within 0.8 ps at SS (375.0 to 375.8 ps) and 0.7 ps at FF, tile
+registers at 508.3 to 539.2 ps and the control column at 508.4 to 537.4 ps at
+SS. Insertion is 539.2 ps at SS, and skew over all registers 31.0 ps at SS and
+27.8 ps at FF. Setup is +52.5 ps at SS and hold +15.8 ps at SS and +2.0 ps at FF.
+
+On global routes after repair, with no overflow, the tile clock pins spread
+1.1 ps at SS and 1.0 ps at FF, the control column lay at 527.0 to 569.6 ps
+against tile registers at 518.2 to 549.5 ps at SS, insertion was 569.6 ps and
+skew 51.4 ps at SS (37.6 ps at FF). Setup was +52.3 ps at SS and hold +3.0 ps at
+FF. Hold repair at global route raised hold buffers to 9.21% of the engine's
+cell area, over the 8% limit (3.51% in the second run); the cause is not yet
+read from the paths.
+
 Decision
 --------
 
