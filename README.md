@@ -36,7 +36,7 @@ The RTL and the outline are frozen (tile die 79.65 x 90.45 um, core 77.49 x 88.2
 
 Closed: the specification and reference model, the RTL at full size with `LANES = 7`, the testbench with twelve runs, coverage and mutants in CI, constraints for `func` and `shift` at both levels, both levels placed on their designed floorplans with scan stitched, and the tile routed to GDS with a scripted setup and hold ECO stage and signed off (SIGNOFF PASS, every check). The four-state reset run, the window latency run and the scan shift run through all 11 chains pass.
 
-Open: the engine's rebuild on the signed-off tile with the balanced clock tree, its ECO stage and its whole sign-off; flat timing (`make flat-timing`) and the model-to-flat comparison (`make check-model-flat`) on that engine; the hand-off package (`make handoff`) from it. Each miss is listed in `signoff/pending`. `make signoff` rebuilds both levels and runs the sign-off and the project's own checks; it has not yet run whole from a clean checkout.
+Open: the engine's detailed route on the signed-off tile with the balanced clock tree (on global routes its hold buffers reached 9.21% of the cell area, against 8%), its ECO stage and its whole sign-off; flat timing (`make flat-timing`) and the model-to-flat comparison (`make check-model-flat`) on that engine; the hand-off package (`make handoff`) from it. Each miss is listed in `signoff/pending`. `make signoff` rebuilds both levels and runs the sign-off and the project's own checks; it has not yet run whole from a clean checkout.
 
 The figures in this file come from the runs named in the table, made from the commit that adds each run record.
 
