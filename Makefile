@@ -68,7 +68,7 @@ ci:
 # Full sign-off of both levels from the built layouts, then the project's own checks
 .PHONY: signoff signoff-tile signoff-engine own-checks
 signoff:
-	$(MAKE) -k signoff-tile signoff-engine own-checks
+	$(MAKE) -k signoff-tile signoff-engine own-checks handoff
 
 signoff-tile: build/sme_tile/final.gds
 	signoff run signoff/sme_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/sme_tile
@@ -77,4 +77,5 @@ signoff-engine: build/sme_engine/final.gds
 	signoff run signoff/sme_engine.toml -j $(SIGNOFF_JOBS) --out build/signoff/sme_engine
 
 own-checks: build/sme_tile/final.odb build/sme_engine/final.odb
-	$(MAKE) -k check-targets check-shares sims check-targets-fault check-shares-fault sims-fault
+	$(MAKE) -k check-targets check-shares sims check-targets-fault check-shares-fault sims-fault \
+	  flat-timing check-model-flat check-clock check-flat-timing-fault check-model-flat-fault check-clock-fault

@@ -351,7 +351,13 @@ foreach net [lsort [dict keys $means]] {
 # column within about 20 ps, which spares hold buffers on the scan chains
 # that cross branches. The column then lies about 20 ps after the tile
 # registers, within the block skew.
-set target [expr {max($tile_mean, [tcl::mathfunc::max {*}[dict values $means]])}]
+# The target stands 15 ps after the tile registers' mean at SS. Input
+# budgets count from the column's mean arrival, and a column balanced on the
+# tile mean sat 8 ps before it at FF. Before hold repair, 1,411 of the
+# 2,298 hold misses at FF were then weight pins of the tiles, whose view
+# asks for 58 ps of hold after the clock pin.
+set control_offset 15.0
+set target [expr {max($tile_mean + $control_offset, [tcl::mathfunc::max {*}[dict values $means]])}]
 puts [format "clock: balance target %.1f ps" $target]
 set stage_delay 25.0
 set passes 4
