@@ -65,3 +65,9 @@ hold = { scan_en = 0 }
 ports = ["scan_e_out*", "scan_w_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops and the segments are stitched after global placement"
+
+# The tile's own bench drives one tile's pins directly. It sees the reset
+# values and lane flags that the engine's ports hide.
+[[extra_bench]]
+top = "sme_tile_tb"
+files = ["tests/tile/sme_tile_tb.sv"]

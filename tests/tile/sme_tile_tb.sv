@@ -379,9 +379,10 @@ module sme_tile_tb;
         expect_equal("win_out_data high", win_out_data[127:64], model_east_data[127:64]);
       end
       expect_equal("drain_out_valid", drain_out_valid, model_chain_valid[0]);
+      // Error bits are reset and move with their stage, so check them in empty slots too
+      expect_equal("drain_out_err", drain_out_err, model_chain_err[0]);
       if (model_chain_valid[0]) begin
         expect_equal("drain_out_data", drain_out_data, model_chain_data[0]);
-        expect_equal("drain_out_err", drain_out_err, model_chain_err[0]);
       end
       expect_equal("scan outputs", {scan_e_out, scan_w_out}, '0);
     end
@@ -571,6 +572,40 @@ module sme_tile_tb;
     check_passes();
   endtask
 
+  // Accumulators have no reset, so a pass that goes on without first after a
+  // reset adds to the value they held before it
+  task automatic phase_reset_resume();
+    int reset_cycle;
+    int resume_cycle;
+    downstream_on = 1'b0;
+    for (int length = 1; length <= 3; length++) begin
+      // pass in flight with a mark pending
+      drive(1'b1, 1'b1, 1'b0, 1'b1);
+      drive(1'b1, 1'b0, 1'b0, 1'b0);
+      for (int window = 0; window < 6; window++) begin
+        drive(1'b1, 1'b0, 1'b0, 1'b1);
+      end
+
+      // reset in traffic
+      reset_cycle = cycle;
+      rst_in = 1'b1;
+      repeat (length) begin
+        drive(1'b1, random_chance(50), random_chance(50), 1'b1);
+      end
+      rst_in = 1'b0;
+
+      // let every drain stage shift out its reset error bit
+      idle(LANES + 4);
+
+      // go on with the pass, last window without first
+      resume_cycle = cycle;
+      drive(1'b1, 1'b0, 1'b1, 1'b1);
+      idle(SETTLE_CYCLES);
+      expect_equal("drain beats between the reset and the resumed pass", drain_beats(reset_cycle, resume_cycle), 0);
+      expect_equal("results of the resumed pass", drain_beats(resume_cycle, cycle), LANES);
+    end
+  endtask
+
   task automatic phase_random(input int cycles);
     int end_cycle;
     int windows;
@@ -645,6 +680,10 @@ module sme_tile_tb;
 
     $display("[tile bench] reset in traffic, cycle %0d", cycle);
     phase_reset_traffic();
+    $display("[tile bench] %0d checks, %0d errors", checks, errors);
+
+    $display("[tile bench] pass resumed after a reset, cycle %0d", cycle);
+    phase_reset_resume();
     $display("[tile bench] %0d checks, %0d errors", checks, errors);
 
     $display("[tile bench] random traffic, cycle %0d", cycle);
