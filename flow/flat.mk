@@ -112,3 +112,61 @@ check-model-flat-fault:
 	fi
 	tclsh flow/flat/fault_check.tcl $(FLAT_FAULT)/sme_tile_ss.lib.fault $(FLAT)/model_func_ss.pins \
 	  $(FLAT_FAULT)/model_func_ss.pins $(FLAT_FAULT)/model_flat.txt
+
+# Clock latency inside each tile, insertion delay and skew, from the flat
+# sessions at both corners, run one at a time
+CLOCK_REPORTS := $(FLAT)/clock_ss.rpt $(FLAT)/clock_ff.rpt
+CLOCK_SCRIPTS := flow/flat/clock.tcl flow/common/platform.tcl /opt/signoff/sdc.tcl
+
+.PHONY: check-clock check-clock-fault
+
+# One clock session: $(call clock_session,CORNER,OUTPUT PREFIX,EXTRA ENVIRONMENT)
+clock_session = rm -f $(2).rpt && \
+	$(FLAT_TIME) -o $(2).time env $(FLAT_ENV) FLAT_CORNER=$(call flat_corner,$(1)) FLAT_OUTPUT=$(2) $(3) \
+	$(FLAT_STA) flow/flat/clock.tcl > $(2).log 2>&1 || { cat $(2).time; tail -20 $(2).log; exit 1; }
+
+$(foreach corner,ss ff,$(eval $(call stage,$(FLAT)/clock_$(corner).rpt,\
+	$(FLAT_NETLISTS) $(FLAT_SPEFS) constraints/sme_engine_func.sdc $(CLOCK_SCRIPTS),\
+	$(call clock_session,$(corner),$(FLAT)/clock_$(corner)))))
+
+# Judge the SS report and print the FF figures. A session that fails
+# leaves no report, which the check counts as a failure.
+check-clock:
+	-@$(FLAT_MAKE) -k -j 1 $(CLOCK_REPORTS)
+	tclsh flow/flat/check_clock.tcl $(CLOCK_REPORTS)
+
+# Give one tile copy an extraction whose clock root net, the net behind the
+# root buffer that the clk pin drives, has ten times its ground capacitance.
+# That lifts the copy's latency by about 60 ps at SS, past the limit, and
+# the check must fail on that copy alone.
+CLOCK_FAULT_SPEF := $(FLAT_FAULT)/sme_tile_clock.spef
+CLOCK_FAULT_FACTOR := 10
+
+check-clock-fault:
+	-@$(FLAT_MAKE) $(FLAT_NETLISTS)
+	@mkdir -p $(FLAT_FAULT)
+	@echo "clock fault: clock root net capacitance times $(CLOCK_FAULT_FACTOR) in the extraction of $(FLAT_FAULT_TILE)"
+	@awk -v factor=$(CLOCK_FAULT_FACTOR) ' \
+	  NR == FNR && /^\*D_NET/ { net = $$2 } \
+	  NR == FNR && $$1 == "*P" && $$2 == "clk" { clock_net = net } \
+	  NR == FNR && $$1 == "*I" && $$3 == "I" { split($$2, part, ":"); load[net] = part[1] } \
+	  NR == FNR && $$1 == "*I" && $$3 == "O" { split($$2, part, ":"); driven[part[1]] = net } \
+	  NR == FNR { next } \
+	  FNR == 1 { root = driven[load[clock_net]] } \
+	  /^\*D_NET/ { inside = ($$2 == root); section = ""; if (inside) $$3 = $$3 * factor } \
+	  /^\*(CONN|CAP|RES|END)/ { section = $$1 } \
+	  inside && section == "*CAP" && NF == 3 { $$3 = $$3 * factor; scaled++ } \
+	  { print } \
+	  END { print "clock fault: net " root ", " scaled + 0 " capacitances scaled" > "/dev/stderr"; exit scaled == 0 }' \
+	  build/sme_tile/final.spef build/sme_tile/final.spef > $(CLOCK_FAULT_SPEF)
+	@$(call clock_session,ss,$(FLAT_FAULT)/clock_ss,FLAT_REPLACE_SPEF='$(FLAT_FAULT_TILE) $(CLOCK_FAULT_SPEF)')
+	@if tclsh flow/flat/check_clock.tcl $(FLAT_FAULT)/clock_ss.rpt > $(FLAT_FAULT)/check_clock.log 2>&1; then \
+	  cat $(FLAT_FAULT)/check_clock.log; echo "clock fault: the check passed a damaged extraction of $(FLAT_FAULT_TILE)"; exit 1; \
+	fi
+	@grep 'FAIL' $(FLAT_FAULT)/check_clock.log
+	@grep -q 'FAIL tile $(FLAT_FAULT_TILE) latency' $(FLAT_FAULT)/check_clock.log \
+	  || { echo "clock fault: the check does not name $(FLAT_FAULT_TILE)"; exit 1; }
+	@if grep 'FAIL' $(FLAT_FAULT)/check_clock.log | grep -o 'u_tile_r[0-9]*_c[0-9]*' | grep -v -x '$(FLAT_FAULT_TILE)'; then \
+	  echo "clock fault: the check names other tiles too"; exit 1; \
+	fi
+	@echo "clock fault: the check failed as expected and names $(FLAT_FAULT_TILE) alone"
