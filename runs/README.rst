@@ -135,6 +135,42 @@ corner named. A dash means that the stage reached does not give the figure.
      - 0
      - -
      - 3,726 um2 of engine cells
+   * - Engine balanced tree, hold delay cells admitted
+     - engine
+     - clock tree, repaired (hold buffers 10.49%, over)
+     - +1.2
+     - 0
+     - +1.6 (FF)
+     - -
+     - -
+     - 3,777 um2 of engine cells
+   * - Engine balanced tree, control column 15 ps after the tiles
+     - engine
+     - detailed route, stopped (144 Rect Only violations on M5)
+     - +39.3 (global route)
+     - 0
+     - +2.2 (FF, global route)
+     - 0
+     - 144
+     - 3,531 um2 of engine cells
+   * - Engine balanced tree, M5 at default width
+     - engine
+     - global route, repaired (insertion 598.9 ps, over)
+     - +37.8
+     - 0
+     - +2.2 (FF)
+     - 0
+     - -
+     - 3,532 um2 of engine cells
+   * - Engine balanced tree, hold repair on global routes
+     - engine
+     - global route, repaired
+     - +47.1
+     - 0
+     - +1.7 (FF)
+     - 0
+     - -
+     - 3,506 um2 of engine cells
    * - Tile port hold delay and setup ECO
      - tile
      - GDS after the ECO, whole sign-off PASS

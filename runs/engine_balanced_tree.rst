@@ -90,6 +90,116 @@ FF. Hold repair at global route raised hold buffers to 9.21% of the engine's
 cell area, over the 8% limit (3.51% in the second run); the cause is not yet
 read from the paths.
 
+Hold misses of the third run
+----------------------------
+
+With the third run's hold buffers taken out of its clock tree database and the
+clock wires estimated as in the tree stage, 2,298 endpoints missed hold at FF.
+Of these, 1,411 were weight pins of the tiles, 415 scan inputs in the result
+FIFO, 256 skid buffer data inputs and 128 issue queue data inputs. The worst
+paths read:
+
+- ``win_data[84]`` to ``u_skid_buffer/entry1[84]``: -50.2 ps (required 360.8
+  ps, arrival 310.6 ps). The input delay counts from the reference register
+  at the control column's mean arrival, taken on the early path (294.9 ps),
+  and the skid buffer register is one of the column's latest, taken on the
+  late path. The 5% derate on each side, which the outside register does not
+  share, and the skew within the column make up the difference.
+- ``wgt_data[919]`` to ``u_tile_r0_c2/wgt_data[247]``: -7.2 ps at worst over
+  the weight pins. The tile view asks for 58.1 ps of hold after the clock pin,
+  and the column, balanced on the tile registers' mean at SS, lay 7.6 ps before
+  them at FF (321.0 against 328.6 ps).
+
+Hold delay cells
+----------------
+
+One clock tree run admitted the kit's HB1xp67 to HB4xp67 delay cells for hold
+repair alone. The repair takes the single buffer with the most delay for its
+area, so it put one HB4xp67 (34 ps at FF) on each endpoint, where most missed
+by a few ps: 3,882 of them, 10.49% of the engine's cell area, against 8.46%
+with BUFx2, and setup fell to +1.2 ps at SS. The delay cells stay barred.
+
+Fourth run, column after the tiles
+----------------------------------
+
+The control column is now balanced to 15 ps after the tile registers' mean at
+SS (``flow/sme_engine/cts.tcl``). At the tree, 1,247 endpoints missed hold
+before repair (4,034 in the third run), and repair added 1,368 hold buffers,
+2.74% of the engine's cell area. After repair, the control column lay at 524.8
+to 554.3 ps at SS and 320.3 to 338.9 ps at FF, insertion was 554.3 ps and
+setup +25.8 ps at SS.
+
+On global routes after repair, with no overflow, setup was +39.3 ps at SS and
+hold +2.2 ps at FF, and hold buffers 3.76% of the engine's cell area. The
+column came out later than at the tree, as in the second and third runs:
+544.5 to 589.4 ps at SS against tile registers at 518.2 to 549.5 ps, so
+insertion was 589.4 ps, 5.6 ps under the 595 ps limit, and skew 71.2 ps at SS
+(51.7 ps at FF). The tree stage estimates every clock wire as the spine's
+double-width M6, which the column's short nets, routed on M5 to M7 from the
+cells' M1 pins, do not match.
+
+Detailed routing of this run ended after 64 iterations with 144 violations,
+all of the type Rect Only on M5 and all on nets of the spine and the tree
+(``clock_node_west_east_out`` 15, ``clock_root_out`` 12, and so on). The
+count fell from 8,091 in the first iteration to 250 in the fourth and then
+stayed between 159 and 229. ASAP7's M5 takes only rectangles, and the tree's
+non-default rule gave M5 double width, so each wide wire that ended on a via
+stack at a tree buffer made an L-shaped union. The rule now widens M6 alone
+and keeps double spacing on both layers.
+
+Fifth run, M5 at its default width
+----------------------------------
+
+With M5 at its default width and the same 15 ps offset, the tree stage gave
+the same figures, and global routes after repair gave insertion 598.9 ps at
+SS, over the 595 ps limit: the narrower M5 in the trunk and branches put the
+tile clock pins at 393.9 to 395.6 ps (385.0 to 386.1 ps before) and the
+control column at 554.0 to 598.9 ps. Hold buffers were 3.77% of the engine's
+cell area, setup +37.8 ps at SS and hold +2.2 ps at FF.
+
+The offset answered a mismatch of estimates, not of the tree: the column came
+out 20 to 35 ps later on global routes than at the tree stage in every run,
+which put it after the tiles' registers at FF with no offset at all (347.1
+against 338.2 ps in the third run). Hold repair at the tree stage had
+answered misses that the global routes no longer showed.
+
+Sixth run, hold repair on global routes
+---------------------------------------
+
+The offset is gone, and the tree stage repairs setup alone; hold is repaired
+once, on global routes, followed by another setup repair. Before repair on
+global routes, hold was -66.0 ps at SS and -49.0 ps at FF, and 1,369
+endpoints missed it; repair added 1,716 hold buffers. After repair, with no
+overflow:
+
+.. list-table:: Sixth run on global routes after repair, func
+   :header-rows: 1
+
+   * - Corner
+     - Setup
+     - Hold
+     - Tile clock pins
+     - Control column
+     - Insertion
+     - Skew
+   * - SS
+     - +47.1 ps
+     - +12.6 ps
+     - 393.9 to 395.6 ps
+     - 536.6 to 579.0 ps
+     - 579.0 ps
+     - 51.8 ps
+   * - FF
+     - +262.9 ps
+     - +1.7 ps
+     - 244.0 to 245.5 ps
+     - 338.4 to 374.6 ps
+     - 374.6 ps
+     - 38.1 ps
+
+Hold buffers are 3.56% of the engine's 3,505.7 um2 of cells, and SLVT 23.18%
+of its 23,709 cells.
+
 Decision
 --------
 

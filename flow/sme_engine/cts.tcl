@@ -26,8 +26,11 @@ regexp {layer M6 -resistance (\S+) -capacitance (\S+)} [read $rc_file] -> m6_res
 close $rc_file
 set_wire_rc -clock -resistance [expr {$m6_resistance / 2}] -capacitance $m6_capacitance
 
-# Spine on M5 and M6 at double width and spacing
-create_ndr -name clock_spine -width {M5 0.048 M6 0.064} -spacing {M5 0.048 M6 0.064}
+# Spine on M6 at double width, and on M5 and M6 at double spacing
+# M5 keeps its default width, because the layer takes only rectangles, and
+# a double-width M5 wire that ends on a via stack left 144 RECTONLY
+# violations at the tree's buffers after detailed routing.
+create_ndr -name clock_spine -width {M6 0.064} -spacing {M5 0.048 M6 0.064}
 
 proc dbu {microns} {
   global dbu
@@ -351,13 +354,7 @@ foreach net [lsort [dict keys $means]] {
 # column within about 20 ps, which spares hold buffers on the scan chains
 # that cross branches. The column then lies about 20 ps after the tile
 # registers, within the block skew.
-# The target stands 15 ps after the tile registers' mean at SS. Input
-# budgets count from the column's mean arrival, and a column balanced on the
-# tile mean sat 8 ps before it at FF. Before hold repair, 1,411 of the
-# 2,298 hold misses at FF were then weight pins of the tiles, whose view
-# asks for 58 ps of hold after the clock pin.
-set control_offset 15.0
-set target [expr {max($tile_mean + $control_offset, [tcl::mathfunc::max {*}[dict values $means]])}]
+set target [expr {max($tile_mean, [tcl::mathfunc::max {*}[dict values $means]])}]
 puts [format "clock: balance target %.1f ps" $target]
 set stage_delay 25.0
 set passes 4
@@ -404,9 +401,14 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
-# Repair setup, then hold at both corners
-repair_timing -setup -skip_last_gasp -repair_tns 100
-repair_timing -hold -hold_margin 3
+# Repair setup at both corners
+# Hold waits for global routes. This stage estimates every clock wire as the
+# spine's double-width M6, and the column's short nets, routed on M5 to M7
+# from the cells' M1 pins, come out 20 to 35 ps later on global routes. Hold
+# repair here answered misses that the global routes no longer showed: at FF
+# the column sat 8 ps before the tiles' registers, so 1,411 of 2,298 hold
+# misses were weight pins of the tiles, whose view asks for 58 ps of hold
+# after the clock pin, and their buffers took 8.46% of the cell area.
 repair_timing -setup -skip_last_gasp -repair_tns 100
 global_connect
 join_control_fence

@@ -36,6 +36,7 @@ global_route -end_incremental -congestion_report_file $engine_build/5_1_congesti
 estimate_parasitics -global_routing
 repair_timing -setup -skip_last_gasp -repair_tns 100
 repair_timing -hold -hold_margin 3
+repair_timing -setup -skip_last_gasp -repair_tns 100
 global_route -start_incremental
 join_control_fence
 detailed_placement
