@@ -3,17 +3,15 @@
 read_db build/sme_engine/final.odb
 
 proc route_picture {path} {
-  # Show cells, tiles and signal routing without fill and the power grid
+  # Show signal and clock wiring over the cells and tiles, without fill and supplies
   gui::fit
-  gui::set_display_controls "*" visible false
-  gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Instances/Physical/*" visible false
-  gui::set_display_controls "Nets/Signal" visible true
-  gui::set_display_controls "Nets/Clock" visible true
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Layers/M1" visible false
+  gui::set_display_controls "Layers/M8" visible false
+  gui::set_display_controls "Layers/M9" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
-  foreach layer {M2 M3 M4 M5 M6 M7} {
-    gui::set_display_controls "Layers/$layer" visible true
-  }
   save_image -width 1200 $path
 }
 
