@@ -25,10 +25,27 @@ set_routing_layers -signal M2-M7 -clock M5-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
 
+# Buffer the scan outputs
+# Each scan_out port hangs on its chain's end gate, which buffer_ports left
+# unbuffered at placement, as the gate's output is constant under the
+# functional case analysis.
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_out\[([0-9]+)\]$} [$bterm getName] -> index]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[$bterm getNet] getName] \
+    -buffer_name scan_out_buffer_$index -net_name scan_out_buffer_${index}_net \
+    -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+}
+
 # Repair slew and capacitance on the extracted wires, then setup. The scan
 # enable is freed while repair_design runs, as in the clock tree stage.
+# The slew margin covers the new buffers' nets, which have no extracted
+# parasitics here: without it, 6 data pins in the issue queue stayed up to
+# 22 ps over the 320 ps limit at SS after this stage.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 20
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_last_gasp -repair_tns 100
 
