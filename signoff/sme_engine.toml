@@ -47,3 +47,39 @@ modes = ["func"]
 input_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
+
+# clock domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.config_req", "u_apb_regs.status_ack", "u_core_config.config_ack", "u_core_config.status_req"]
+reason = "request and acknowledge of the configuration and status handshakes, each into a sme_sync2 in the other domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.u_sync.data_out"]
+to = ["u_apb_regs.u_sync_core_reset.stage1"]
+reason = "the core's synchronized reset, read by the APB registers as a status bit through a sme_sync2"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.u_sync.stage1"]
+reason = "asynchronous core reset into its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.u_sync.stage1"]
+reason = "asynchronous APB reset into its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.config_hold"]
+to = ["u_core_config.enable", "u_core_config.seq", "u_core_config.staged"]
+reason = "configuration held stable while the request is high; the core loads it after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_config.status_snapshot"]
+to = ["u_apb_regs.snapshot"]
+reason = "status held stable while the request is high; the APB registers load it after the synchronized request"
