@@ -49,9 +49,12 @@ repair_design -slew_margin 20
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_last_gasp -repair_tns 100
 
-# Delay buffers in front of each pin below 5 ps of hold at FF, one BUFx2
+# Delay buffers in front of each pin below 10 ps of hold at FF, one BUFx2
 # RVT for each 10 ps missing, while 40 ps of setup at SS remains
-set hold_buffers [eco_hold_buffers 5.0 BUFx2_ASAP7_75t_R 10.0 25.0 40.0]
+# With a 5 ps target, the scan input of a requantizer register that stood
+# above it before the ECO ended at -2.6 ps after the rerouting around the
+# new cells, which also moves clock wires.
+set hold_buffers [eco_hold_buffers 10.0 BUFx2_ASAP7_75t_R 10.0 25.0 40.0]
 
 # Legalize the new and resized cells, then route every net near them again
 join_control_fence
