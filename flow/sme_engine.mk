@@ -81,19 +81,25 @@ route-engine: $(ENGINE)/5_route.odb
 $(eval $(call stage,$(ENGINE)/5_route.odb,$(ENGINE)/5_1_grt.odb $(ENGINE_SCRIPTS) flow/sme_engine/route.tcl,\
 	$(ENGINE_ENV) $(ENGINE_ROUTE_OPENROAD) flow/sme_engine/route.tcl > $(ENGINE)/5_route.log 2>&1 || { tail -20 $(ENGINE)/5_route.log; exit 1; }))
 
-# Repair the last slew and hold misses on the routed database. The routed
-# database is extracted in a session of its own first.
-eco-engine: $(ENGINE)/6_eco.odb
+# Repair the last slew and hold misses on the routed database, in two
+# rounds. Each round extracts its input in a session of its own first. The
+# second round repairs what the first round's own edits left.
+eco-engine: $(ENGINE)/6_eco2.odb
 
-$(eval $(call stage,$(ENGINE)/6_eco.odb,$(ENGINE)/5_route.odb $(ENGINE_CORNER_VIEWS) $(ENGINE_CORNER_SCRIPTS) constraints/sme_engine_func.sdc flow/common/eco.tcl flow/common/eco_retry.sh flow/sme_engine/eco_extract.tcl flow/sme_engine/eco.tcl,\
-	$(ENGINE_ENV) $(ENGINE_OPENROAD) flow/sme_engine/eco_extract.tcl > $(ENGINE)/6_eco_extract.log 2>&1 || { tail -20 $(ENGINE)/6_eco_extract.log; exit 1; } && \
-	$(ENGINE_ENV) flow/common/eco_retry.sh $(ENGINE)/6_eco.log $(ENGINE_ROUTE_OPENROAD) flow/sme_engine/eco.tcl || { tail -20 $(ENGINE)/6_eco.log; exit 1; } && \
-	flow/common/log_gate.sh $(ENGINE)/6_eco.log))
+# $(call engine_eco,INPUT NAME,OUTPUT NAME)
+ENGINE_ECO_SCRIPTS := $(ENGINE_CORNER_VIEWS) $(ENGINE_CORNER_SCRIPTS) constraints/sme_engine_func.sdc flow/common/eco.tcl flow/common/eco_retry.sh flow/sme_engine/eco_extract.tcl flow/sme_engine/eco.tcl
+engine_eco = \
+	ENGINE_ECO_INPUT=$(1) ENGINE_ECO_NAME=$(2) $(ENGINE_ENV) $(ENGINE_OPENROAD) flow/sme_engine/eco_extract.tcl > $(ENGINE)/$(2)_extract.log 2>&1 || { tail -20 $(ENGINE)/$(2)_extract.log; exit 1; } && \
+	ENGINE_ECO_INPUT=$(1) ENGINE_ECO_NAME=$(2) $(ENGINE_ENV) flow/common/eco_retry.sh $(ENGINE)/$(2).log $(ENGINE_ROUTE_OPENROAD) flow/sme_engine/eco.tcl || { tail -20 $(ENGINE)/$(2).log; exit 1; } && \
+	flow/common/log_gate.sh $(ENGINE)/$(2).log
+
+$(eval $(call stage,$(ENGINE)/6_eco.odb,$(ENGINE)/5_route.odb $(ENGINE_ECO_SCRIPTS),$(call engine_eco,5_route,6_eco)))
+$(eval $(call stage,$(ENGINE)/6_eco2.odb,$(ENGINE)/6_eco.odb $(ENGINE_ECO_SCRIPTS),$(call engine_eco,6_eco,6_eco2)))
 
 # final database and DEF, extracted timing and the routed picture
 final-engine: $(ENGINE)/final.odb
 
-$(eval $(call stage,$(ENGINE)/final.odb,$(ENGINE)/6_eco.odb $(ENGINE_CORNER_VIEWS) $(ENGINE_CORNER_SCRIPTS) constraints/sme_engine_func.sdc flow/sme_engine/final.tcl flow/sme_engine/route_image.tcl,\
+$(eval $(call stage,$(ENGINE)/final.odb,$(ENGINE)/6_eco2.odb $(ENGINE_CORNER_VIEWS) $(ENGINE_CORNER_SCRIPTS) constraints/sme_engine_func.sdc flow/sme_engine/final.tcl flow/sme_engine/route_image.tcl,\
 	$(ENGINE_ENV) $(ENGINE_OPENROAD) flow/sme_engine/final.tcl > $(ENGINE)/final.log 2>&1 || { tail -20 $(ENGINE)/final.log; exit 1; } && \
 	flow/common/log_gate.sh $(ENGINE)/final.log && \
 	QT_QPA_PLATFORM=offscreen $(ENGINE_OPENROAD) flow/sme_engine/route_image.tcl > $(ENGINE)/route_image.log 2>&1 && \

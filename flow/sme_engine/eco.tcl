@@ -7,10 +7,14 @@ source $::env(PROJECT_ROOT)/flow/common/eco.tcl
 # the SPEF reader warns about.
 suppress_message STA 1652
 
-read_engine_corners $engine_build/5_route.odb
+# Round of the ECO: its input database and its output name
+set eco_input $engine_build/$::env(ENGINE_ECO_INPUT).odb
+set eco_name $::env(ENGINE_ECO_NAME)
+
+read_engine_corners $eco_input
 set block [ord::get_db_block]
 foreach corner {SS FF} {
-  read_spef -corner $corner $engine_build/6_eco_routed.spef
+  read_spef -corner $corner $engine_build/${eco_name}_routed.spef
 }
 read_engine_constraints
 report_tile_timing "routed"
@@ -51,9 +55,10 @@ repair_timing -setup -skip_last_gasp -repair_tns 100
 
 # Delay buffers in front of each pin below 10 ps of hold at FF, one BUFx2
 # RVT for each 10 ps missing, while 40 ps of setup at SS remains
-# With a 5 ps target, the scan input of a requantizer register that stood
-# above it before the ECO ended at -2.6 ps after the rerouting around the
-# new cells, which also moves clock wires.
+# Slew repair in the same round can speed up a path that this count reads
+# as slow: a net that repair_design splits keeps its extracted load. A
+# requantizer scan input read +26.4 ps here and -3.3 ps once extracted, so
+# a second round on the first round's extraction repairs what is left.
 set hold_buffers [eco_hold_buffers 10.0 BUFx2_ASAP7_75t_R 10.0 25.0 40.0]
 
 # Legalize the new and resized cells, then route every net near them again
@@ -62,8 +67,8 @@ eco_legalize $block $before
 set changed [eco_changed_insts $block $before]
 set rerouted [lsort -unique [concat [eco_release_wires $block $changed 1.0] [eco_release_pins $block]]]
 puts "eco: [llength $changed] new, resized or moved cells, [llength $hold_buffers] hold buffers, [llength $rerouted] nets rerouted"
-global_route -end_incremental -congestion_report_file $engine_build/6_eco_congestion.rpt
-detailed_route -output_drc $engine_build/6_eco_drc.rpt -droute_end_iter 40 -verbose 1
+global_route -end_incremental -congestion_report_file $engine_build/${eco_name}_congestion.rpt
+detailed_route -output_drc $engine_build/${eco_name}_drc.rpt -droute_end_iter 40 -verbose 1
 set violations [drt::detailed_route_num_drvs]
 
 # Fill again with each flavour's plain fill, as the route stage does
@@ -80,9 +85,9 @@ check_placement -verbose
 report_engine_cells $block
 report_tile_timing "eco"
 puts "eco: $violations violations after detailed route"
-write_db_atomic $engine_build/6_eco.odb
+write_db_atomic $engine_build/$eco_name.odb
 
 # Stop on a routing violation
 if {$violations > 0} {
-  error "eco: $violations routing violations in $engine_build/6_eco_drc.rpt"
+  error "eco: $violations routing violations in $engine_build/${eco_name}_drc.rpt"
 }

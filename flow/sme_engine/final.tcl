@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] timing.tcl]
 
-read_engine_corners $engine_build/6_eco.odb
+read_engine_corners $engine_build/6_eco2.odb
 set block [ord::get_db_block]
 
 # Write the database and DEF first, because extraction drops the patches
