@@ -73,7 +73,8 @@ signoff:
 signoff-tile: build/sme_tile/final.gds
 	signoff run signoff/sme_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/sme_tile
 
-signoff-engine: build/sme_engine/final.gds
+# Sign-off times the engine at TT too, so it needs all three tile views
+signoff-engine: build/sme_engine/final.gds $(TILE_VIEW_FILES)
 	signoff run signoff/sme_engine.toml -j $(SIGNOFF_JOBS) --out build/signoff/sme_engine
 
 own-checks: build/sme_tile/final.odb build/sme_engine/final.odb
