@@ -52,7 +52,8 @@ check-shares:
 	SHARES_LEVEL=sme_tile openroad -no_init -exit flow/common/shares.tcl
 	SHARES_LEVEL=sme_engine openroad -no_init -exit flow/common/shares.tcl
 
-# Swap a third of the tile's cells to SLVT in a copy and expect the check to fail
+# Swap a third of the tile's cells to SLVT in a copy, and double the engine's
+# ECO hold buffers in another, and expect the check to fail on each
 check-shares-fault:
 	mkdir -p build/shares_fault
 	SHARES_SOURCE=build/sme_tile/final.odb SHARES_DATABASE=build/shares_fault/sme_tile.odb openroad -no_init -exit tests/cases/shares_fault.tcl
@@ -61,3 +62,12 @@ check-shares-fault:
 	else \
 	  echo "shares fault: the check failed as expected"; \
 	fi
+	SHARES_SOURCE=build/sme_engine/final.odb SHARES_DATABASE=build/shares_fault/sme_engine.odb openroad -no_init -exit tests/cases/shares_hold_fault.tcl
+	if SHARES_LEVEL=sme_engine SHARES_DATABASE=build/shares_fault/sme_engine.odb openroad -no_init -exit flow/common/shares.tcl \
+	  > build/shares_fault/sme_engine.log 2>&1; then \
+	  cat build/shares_fault/sme_engine.log; echo "shares fault: the check passed an engine copy with doubled ECO hold buffers"; exit 1; \
+	fi
+	grep -q '^FAIL sme_engine hold buffers' build/shares_fault/sme_engine.log \
+	  || { cat build/shares_fault/sme_engine.log; echo "shares fault: the check does not fail on the hold buffers"; exit 1; }
+	grep '^FAIL' build/shares_fault/sme_engine.log
+	@echo "shares fault: the engine check failed on its hold buffers as expected"

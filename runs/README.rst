@@ -171,6 +171,42 @@ corner named. A dash means that the stage reached does not give the figure.
      - 0
      - -
      - 3,506 um2 of engine cells
+   * - Engine route, first ECO
+     - engine
+     - GDS, extracted; whole sign-off FAIL (crossings, electrical)
+     - +58.7
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0
+     - 3,548 um2 of engine cells
+   * - Engine ECO with scan port buffers and slew margin
+     - engine
+     - GDS, extracted
+     - +56.9
+     - 0
+     - -2.6 (FF)
+     - 0
+     - 0
+     - 3,550 um2 of engine cells
+   * - Engine ECO as above, 10 ps hold target
+     - engine
+     - GDS, extracted
+     - +58.8
+     - 0
+     - -3.3 (FF)
+     - 0
+     - 0
+     - 3,624 um2 of engine cells
+   * - Engine ECO in two rounds
+     - engine
+     - GDS, extracted
+     - +58.4
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0
+     - 3,628 um2 of engine cells
    * - Tile port hold delay and setup ECO
      - tile
      - GDS after the ECO, whole sign-off PASS
@@ -191,5 +227,6 @@ Records:
 - *Engine clock tree and first route* (engine_first_route.rst): the engine's top tree and routing.
 - *Engine balanced tree* (engine_balanced_tree.rst): the balanced spine that matches the tile clock pins at both corners.
 - *Tile port hold delay and setup ECO* (tile_port_hold.rst): hold delay ahead of the port buffers and the setup and hold ECO, met at SS and FF.
+- *Engine route, ECO and first whole sign-off* (engine_route_signoff.rst): the engine's detailed route, its ECO rounds and its whole sign-off runs.
 
-Pictures of the placed tile and engine and of the routed tile are in img/.
+Pictures of the placed and routed tile and engine are in img/.

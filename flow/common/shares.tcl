@@ -29,8 +29,8 @@ foreach inst [$block getInsts] {
     incr slvt
   }
 
-  # Hold repair names its buffers hold<number>
-  if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
+  # Hold repair names its buffers hold<number>, the ECO stages hold_eco<number>
+  if {[regexp {(^|/)hold(_eco)?[0-9]+$} [$inst getName]]} {
     incr hold_cells
     set hold_area [expr {$hold_area + $cell_area}]
   }
