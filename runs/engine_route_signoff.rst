@@ -69,3 +69,56 @@ On the routed extraction the path met hold by 26.4 ps: the register
 that net, which kept its extracted load in the ECO session, so the hold count
 read the old slow edge; once extracted, the scan input saw a 20.3 ps edge.
 The ECO now runs in two rounds, the second on the first round's extraction.
+
+Two-round ECO, final layout
+---------------------------
+
+The second round extracted the first round's database, found 37 pins below
+10 ps of hold at FF (``product[21]`` among them) and added 37 hold buffers;
+detailed routing of the changed nets ended with no violation. The final
+extraction gave:
+
+.. list-table:: Final engine, flow extraction, func
+   :header-rows: 1
+
+   * - Corner
+     - Setup
+     - Hold
+     - Tile clock pins
+     - Insertion
+     - Skew
+   * - SS
+     - +58.4 ps
+     - +22.4 ps
+     - 342.2 to 345.3 ps
+     - 538.1 ps
+     - 62.6 ps
+   * - FF
+     - +291.0 ps
+     - +9.2 ps
+     - 226.2 to 229.3 ps
+     - 362.4 ps
+     - 43.7 ps
+
+The engine has 25,382 cells of its own (3,627.9 um2). The share check
+(``make check-shares``) reads hold buffers at 6.69% of that area (3,329
+cells, the ECO's included) and SLVT at 21.65% of the cells.
+
+The project's checks on the final layouts (``make own-checks``):
+
+.. code-block:: text
+
+   flat check: func  SS setup wns    32.74 tns 0.00  hold wns 22.38 tns 0.00
+   flat check: func  FF setup wns   275.88 tns 0.00  hold wns  2.67 tns 0.00
+   flat check: shift SS setup wns   709.04 tns 0.00  hold wns 22.38 tns 0.00
+   flat check: shift FF setup wns   836.81 tns 0.00  hold wns  2.67 tns 0.00
+   flat check: PASS
+   compare: FAIL func setup 2657 pins differ by more than 20.0 ps
+   compare: FAIL func hold 342 pins differ by more than 20.0 ps
+   clock check: PASS insertion 552.3 ps at u_result_fifo/g_entry[52].entry[15]$_DFF_P_/CLK, limit 595 ps
+   clock check: PASS skew 56.1 ps over all clk registers, limit 100 ps
+   clock check: PASS, 18 checks
+
+Tile latency in the clock check is 146.9 to 165.1 ps at SS on every one of
+the 16 instances. The clock check times without the derate and takes the
+late arrival, which reads the insertion 14 ps above the flow's figure.
