@@ -200,7 +200,7 @@ corner named. A dash means that the stage reached does not give the figure.
      - 3,624 um2 of engine cells
    * - Engine ECO in two rounds
      - engine
-     - GDS, extracted
+     - GDS, extracted, whole sign-off PASS
      - +58.4
      - 0
      - +9.2 (FF)

@@ -122,3 +122,28 @@ The project's checks on the final layouts (``make own-checks``):
 Tile latency in the clock check is 146.9 to 165.1 ps at SS on every one of
 the 16 instances. The clock check times without the derate and takes the
 late arrival, which reads the insertion 14 ps above the flow's figure.
+
+Whole sign-off of the final layout
+----------------------------------
+
+``signoff run signoff/sme_engine.toml -j 7 --record`` on this layout:
+
+.. code-block:: text
+
+   PASS  crossings    8 of 8 items passed, 266 s
+   PASS  electrical   13 of 13 items passed, 285 s
+   PASS  slack        30 of 30 items passed, 285 s
+   PASS  ir           2 of 2 items passed, 566 s
+   PASS  lvs          7 of 7 items passed, 569 s
+   PASS  clocks       16 of 16 items passed, 1772 s
+   PASS  mutants      2 of 2 items passed, 2019 s
+   PASS  drc          3 of 3 items passed, 3247 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS sme_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures: setup +57.2 ps at SS, hold +9.2 ps at FF in func and shift
+(worst hold path ``u_issue_pipe/lead_data[49]`` to ``g_row[0].row_data_q[49]``),
+static IR drop 1.084% on VDD and 1.016% on VSS, 228 mW at TT on the workload
+run, clock slew 25.4 ps at TT, port register skew 21.5 ps at SS, coverage 100%
+of lines and branches, mutants 100% and 90% in the control logic. The figures
+it recorded are in ``runs/signoff.csv``.

@@ -2,9 +2,9 @@
 
 Juneberry-SME is a balanced-sparsity INT8 matrix-vector engine for batch-one LLM decode, built on ASAP7 for 1.0 GHz at the SS corner. Every 16-weight chunk of a row holds four nonzeros, each sent as an INT8 value with a 4-bit position. The engine (`sme_engine`) holds 16 copies of one hardened tile (`sme_tile`, seven lanes, one output row a lane) in two rows of eight, and a control column on the west with the window skid buffer, the pass sequencer, two requantizers, the output FIFO and the APB registers. It returns 112 INT8 rows every K/16 cycles.
 
-![Engine after placement, control column on the west](runs/img/sme_engine_place.png)
+![Routed engine: control column on the west, 16 tiles, the clock tree in the middle channel](runs/img/sme_engine_route.png)
 
-The design is not signed off as a whole. The tile (`sme_tile`) is signed off: its whole sign-off run gave SIGNOFF PASS, with setup +4.3 ps at SS and hold +1.3 ps at FF, and its figures are in `runs/signoff.csv`. The engine's flow now builds a balanced clock tree along the middle channel, which matched the tile clock pins within 2.2 ps at SS and FF after repair; the engine has not yet been routed again with it, and its last routed database misses hold at FF by 40.2 ps.
+Both hardened levels are signed off. The tile (`sme_tile`) and the engine (`sme_engine`) each gave SIGNOFF PASS in a whole sign-off run, every check in both modes at every corner: the tile with setup +4.3 ps at SS and hold +1.3 ps at FF, the engine with setup +57.2 ps at SS and hold +9.2 ps at FF. Their figures are in `runs/signoff.csv`. One own check still misses: the tile's Liberty view differs from flat timing by more than 20 ps on a quarter of the tile pins (see Status).
 
 ## Targets and results
 
@@ -15,30 +15,35 @@ The design is not signed off as a whole. The tile (`sme_tile`) is signed off: it
 | Tile placed setup at SS | within about 50 ps of the 1,000 ps period | +74.0 ps | *Tile placement at seven lanes* |
 | Engine placed setup at SS | within about 50 ps | +113.8 ps | *Engine placement and trial clock tree* |
 | Spine delay | 47 ps per 100 um | 37.8 ps per 100 um | *Engine placement and trial clock tree* |
-| Insertion delay | at most 595 ps | 548 ps at SS after extraction; 560.3 ps with the balanced tree after repair | *Engine clock tree and first route*, *Engine balanced tree* |
-| Block skew | at most 100 ps | 96.9 ps at SS, 103.0 ps at FF after extraction, open; 70.2 ps at SS and 36.7 ps at FF with the balanced tree after repair | *Engine clock tree and first route*, *Engine balanced tree* |
-| Tile clock latency | 120 to 200 ps | 152.5 to 172.1 ps at SS, extracted | *Tile port hold delay and setup ECO* |
-| Tile routed timing | setup and hold met at SS and FF | setup +4.9 ps at SS, hold +1.7 ps at FF after the flow's extraction; +4.3 ps and +1.3 ps in sign-off | *Tile port hold delay and setup ECO*, `runs/signoff.csv` |
-| Engine routed timing | setup and hold met at SS and FF | setup +34.0 ps at SS, hold -40.2 ps at FF, open, before the balanced tree | *Engine clock tree and first route* |
-| Hold buffers | under 8% of cell area | tile 3.26% | *Tile port hold delay and setup ECO* |
-| SLVT | at most 28% of cells | tile 2.30% | *Tile port hold delay and setup ECO* |
-| Static IR drop | 1% in the tile, 2% at the top | tile 0.31% (VSS), 0.30% (VDD) | tile sign-off run in `runs/signoff.csv` |
-| Tile DRC and LVS | clean | clean | tile sign-off run in `runs/signoff.csv` |
+| Tile clock latency | 120 to 200 ps at SS | 146.9 to 165.1 ps on every one of the 16 instances, flat timing | `make check-clock` on the final layouts |
+| Insertion delay | at most 595 ps | 552.3 ps at SS, flat timing without derate (538.1 ps in the flow's extraction) | `make check-clock` on the final layouts |
+| Block skew | at most 100 ps | 56.1 ps at SS over all registers, flat timing without derate | `make check-clock` on the final layouts |
+| Tile clock pins | within about 20 ps | 3.1 ps at SS and FF, extracted | *Engine route, ECO and first whole sign-off* |
+| Tile routed timing | setup and hold met at SS and FF | +4.3 ps and +1.3 ps in sign-off | tile sign-off run in `runs/signoff.csv` |
+| Engine routed timing | setup and hold met at SS and FF | setup +57.2 ps at SS, hold +9.2 ps at FF in sign-off | engine sign-off run in `runs/signoff.csv` |
+| Flat timing | met in func and shift at SS and FF | func setup +32.7 ps at SS, hold +2.7 ps at FF; shift setup +709.0 ps, hold +2.7 ps | `make flat-timing` on the final layouts |
+| Model against flat timing | within 20 ps on every tile pin | missed: 2,657 of 10,620 pins over 20 ps for setup at SS (worst 65.9 ps), 342 for hold at FF (worst 25.0 ps) | `make check-model-flat` on the final layouts |
+| Hold buffers | under 8% of cell area | tile 3.41%, engine 6.69% | `make check-shares` on the final layouts |
+| SLVT | at most 28% of cells | tile 2.30%, engine 21.65% | `make check-shares` on the final layouts |
+| Static IR drop | 1% in the tile, 2% at the top, 3% a rail in total | tile 0.31% (VSS), 0.30% (VDD); engine 1.08% (VDD), 1.02% (VSS) | sign-off runs |
+| DRC and LVS | clean | tile clean; engine clean | sign-off runs |
 | Window latency | at most 12 cycles | 11 cycles (182 windows) or 12 with a window ahead in the skid buffer (496) | `make sim-latency` |
-| Line and branch coverage | 90% | passed | signoff coverage |
-| Mutants | 26 of 30 and 14 of 20 | tile: 29 of 30 and 15 of 20 caught | tile sign-off run |
+| Line and branch coverage | 90% | tile 94 of 94 lines, 20 of 20 branches; engine 100% of lines and branches | sign-off coverage |
+| Mutants | 26 of 30 and 14 of 20 | tile: 30 of 30 and 20 of 20 with its own bench as an extra bench (29 and 15 with the engine bench alone); engine: 100% and 90% | tile and engine sign-off runs |
 
-The engine's hold buffers, SLVT share and IR drop, flat timing and the model-to-flat comparison have not been run yet. The runs are listed in [runs/README.rst](runs/README.rst), and the specification is in [doc/](doc/spec.rst).
+The runs are listed in [runs/README.rst](runs/README.rst), and the specification is in [doc/](doc/spec.rst).
 
 ## Status
 
 The RTL and the outline are frozen (tile die 79.65 x 90.45 um, core 77.49 x 88.29 um; engine die 759.9 x 199.3 um, core 757.7 x 197.1 um; see the specification, Outline). A later RTL change needs a reason from a report, a review or a failing test.
 
-Closed: the specification and reference model, the RTL at full size with `LANES = 7`, the testbench with twelve runs, coverage and mutants in CI, constraints for `func` and `shift` at both levels, both levels placed on their designed floorplans with scan stitched, and the tile routed to GDS with a scripted setup and hold ECO stage and signed off (SIGNOFF PASS, every check). The four-state reset run, the window latency run and the scan shift run through all 11 chains pass.
+Closed: the specification and reference model, the RTL at full size with `LANES = 7`, the testbench with twelve runs, coverage and mutants in CI, constraints for `func` and `shift` at both levels, both levels placed on their designed floorplans with scan stitched, the tile routed to GDS with a scripted setup and hold ECO stage and signed off (SIGNOFF PASS, every check), and the engine routed to GDS on the signed-off tile with its balanced clock tree and a two-round ECO stage. CI (`.ci/run` on a clean clone with an empty HOME) passed at commit 22edb4d. On the final layouts, flat timing of both netlists meets setup and hold in both modes at SS and FF, the clock check, the hold buffer and SLVT shares, the floorplan and scan targets, the four-state reset run, the window latency run and the scan shift run through all 11 chains pass, and each of these checks fails on its fault input.
 
-Open: the engine's detailed route on the signed-off tile with the balanced clock tree (on global routes its hold buffers reached 9.21% of the cell area, against 8%), its ECO stage and its whole sign-off; flat timing (`make flat-timing`) and the model-to-flat comparison (`make check-model-flat`) on that engine; the hand-off package (`make handoff`) from it. Each miss is listed in `signoff/pending`. `make signoff` rebuilds both levels and runs the sign-off and the project's own checks; it has not yet run whole from a clean checkout.
+The engine's whole sign-off run (`signoff run signoff/sme_engine.toml --record`, on the final layout of commit 22edb4d) gave SIGNOFF PASS with 29 checks passed: coverage 100% of lines and branches, mutants 100% and 90% in control logic, DRC clean with 258 rules run, LVS clean, static IR drop 1.08%, 228 mW at TT on the workload run, port register skew 21.5 ps at SS. The record is in `runs/signoff.csv` and *Engine route, ECO and first whole sign-off*.
 
-The figures in this file come from the runs named in the table, made from the commit that adds each run record.
+Open: the tile's Liberty view against flat timing (`make check-model-flat`) misses the 20 ps bound on 2,657 pins for setup and 342 for hold, listed in `signoff/pending`; the view carries no OCV derate. `make signoff` has run from a clean clone, but not on the last commit: started at commit 81f4f0d and moved forward to 67dd3c5 during the run, each change before make reached the stage that reads it, it built both levels to GDS, signed off the tile (SIGNOFF PASS), and stopped in the engine's sign-off on a missing tile TT view, which the Makefile now builds first. Its flat timing read the engine before the second ECO round and missed hold at FF by 2.6 ps. The hand-off package (`make handoff`: LEF, Liberty at SS, TT and FF, netlist, SPEF, GDS, SDC and pin order of both blocks) was built from the final layouts at commit 22edb4d, with only this file and `signoff/pending` edited in the working tree.
+
+The figures in this file come from the runs named in the table. The engine's final layout, flat timing, clock check and shares come from commit 22edb4d, whose engine stages match the working layout: the first ECO round ran under the previous wording of its script, with the same settings.
 
 ## Use
 
