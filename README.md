@@ -41,7 +41,7 @@ Closed: the specification and reference model, the RTL at full size with `LANES 
 
 The engine's whole sign-off run (`signoff run signoff/sme_engine.toml --record`, on the final layout of commit 22edb4d) gave SIGNOFF PASS with 29 checks passed: coverage 100% of lines and branches, mutants 100% and 90% in control logic, DRC clean with 258 rules run, LVS clean, static IR drop 1.08%, 228 mW at TT on the workload run, port register skew 21.5 ps at SS. The record is in `runs/signoff.csv` and *Engine route, ECO and first whole sign-off*.
 
-Open: the tile's Liberty view against flat timing (`make check-model-flat`) misses the 20 ps bound on 2,657 pins for setup and 342 for hold, listed in `signoff/pending`; the view carries no OCV derate. `make signoff` has run from a clean clone, but not on the last commit: started at commit 81f4f0d and moved forward to 67dd3c5 during the run, each change before make reached the stage that reads it, it built both levels to GDS, signed off the tile (SIGNOFF PASS), and stopped in the engine's sign-off on a missing tile TT view, which the Makefile now builds first. Its flat timing read the engine before the second ECO round and missed hold at FF by 2.6 ps. The hand-off package (`make handoff`: LEF, Liberty at SS, TT and FF, netlist, SPEF, GDS, SDC and pin order of both blocks) was built from the final layouts at commit 22edb4d, with only this file and `signoff/pending` edited in the working tree.
+Open: the tile's Liberty view against flat timing (`make check-model-flat`) misses the 20 ps bound on 2,657 pins for setup and 342 for hold, listed in `signoff/pending`; the view carries no OCV derate. `make signoff` has run from a clean clone, but not on the last commit: started at commit 81f4f0d and moved forward to 67dd3c5 during the run, each change before make reached the stage that reads it, it built both levels to GDS, signed off the tile (SIGNOFF PASS), failed the engine's sign-off on a missing tile TT view, which the Makefile now builds first, then ran the project's checks and built the hand-off package. Its flat timing read the engine before the second ECO round and missed hold at FF by 2.6 ps, and it ended with an error for those two failures and the model-to-flat miss. The hand-off package (`make handoff`: LEF, Liberty at SS, TT and FF, netlist, SPEF, GDS, SDC and pin order of both blocks) was built from the final layouts at commit 22edb4d, with only this file and `signoff/pending` edited in the working tree.
 
 The figures in this file come from the runs named in the table. The engine's final layout, flat timing, clock check and shares come from commit 22edb4d, whose engine stages match the working layout: the first ECO round ran under the previous wording of its script, with the same settings.
 
