@@ -51,7 +51,7 @@ The test command, which CI runs:
 
     make ci
 
-It runs the model tests, the tile bench and the requantizer test, then `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile and engine flows through placement with their gates, `signoff run --early` on both placed databases, and the floorplan and scan target check. Other targets: `make test`, `make place-tile`, `make gds-tile`, `make place-engine`, `make cts-engine-trial`, `make abstract-tile`, `make sims`, `make check-shares`, `make signoff`.
+It runs the model tests, the tile bench and the requantizer test, then `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile and engine flows through placement with their gates, `signoff run --early` on both placed databases, and the floorplan and scan target check. Other targets: `make test`, `make place-tile`, `make gds-tile`, `make place-engine`, `make gds-engine`, `make abstract-tile`, `make sims`, `make check-shares`, `make flat-timing`, `make check-model-flat`, `make check-clock`, `make handoff`, and `make signoff`, which builds both levels to GDS, runs the whole sign-off of each, the project's own checks with their fault runs, and the hand-off package.
 
 Build outputs go to `build/`, which you can make a link to a cache folder. A stage reruns only when the content of its inputs changes. Stages run with four threads unless `THREADS` is given, and a different thread count reruns them.
 
