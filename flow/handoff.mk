@@ -13,7 +13,7 @@ abstract-engine: $(ENGINE_VIEW_FILES)
 $(eval $(call stage,$(ENGINE)/sme_engine.lef,flow/sme_engine/abstract_lef.tcl $(ENGINE)/final.odb,\
 	ENGINE_DATABASE=$(ENGINE)/final.odb $(ENGINE_VIEW_OPENROAD) flow/sme_engine/abstract_lef.tcl > $(ENGINE)/abstract_lef.log 2>&1 || { tail -20 $(ENGINE)/abstract_lef.log; exit 1; }))
 
-$(foreach corner,ss tt ff,$(eval $(call stage,$(ENGINE)/sme_engine_$(corner).lib,flow/sme_engine/abstract_lib.tcl $(ENGINE_SCRIPTS) constraints/sme_engine_func.sdc $(ENGINE)/final.odb $(ENGINE)/final.spef $(TILE_VIEWS)/sme_tile_$(corner).lib,\
+$(foreach corner,ss tt ff,$(eval $(call stage,$(ENGINE)/sme_engine_$(corner).lib,flow/sme_engine/abstract_lib.tcl flow/common/view_checks.tcl $(ENGINE_SCRIPTS) constraints/sme_engine_func.sdc $(ENGINE)/final.odb $(ENGINE)/final.spef $(TILE_VIEWS)/sme_tile_$(corner).lib,\
 	$(ENGINE_ENV) $(ENGINE_VIEW_SOURCE) ENGINE_CORNER=$(corner) $(ENGINE_VIEW_OPENROAD) flow/sme_engine/abstract_lib.tcl > $(ENGINE)/abstract_$(corner).log 2>&1 || { tail -20 $(ENGINE)/abstract_$(corner).log; exit 1; })))
 
 # Hand-off contents of each block as SOURCE:NAME pairs. The SDC files keep

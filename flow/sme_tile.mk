@@ -58,7 +58,7 @@ abstract-tile: $(TILE_VIEW_FILES)
 $(eval $(call stage,$(TILE)/sme_tile.lef,flow/sme_tile/abstract_lef.tcl $(TILE_ABSTRACT_SOURCE),\
 	TILE_DATABASE=$(TILE_ABSTRACT_SOURCE) $(TILE_OPENROAD) -log $(TILE)/abstract_lef.log flow/sme_tile/abstract_lef.tcl > /dev/null))
 
-$(foreach corner,ss tt ff,$(eval $(call stage,$(TILE)/sme_tile_$(corner).lib,flow/sme_tile/abstract_lib.tcl $(TILE_COMMON) $(TILE_ABSTRACT_SOURCE) $(TILE_ABSTRACT_SPEF),\
+$(foreach corner,ss tt ff,$(eval $(call stage,$(TILE)/sme_tile_$(corner).lib,flow/sme_tile/abstract_lib.tcl flow/common/view_checks.tcl $(TILE_COMMON) $(TILE_ABSTRACT_SOURCE) $(TILE_ABSTRACT_SPEF),\
 	TILE_DATABASE=$(TILE_ABSTRACT_SOURCE) TILE_SPEF=$(TILE_ABSTRACT_SPEF) TILE_CORNER=$(corner) $(TILE_OPENROAD) -log $(TILE)/abstract_$(corner).log flow/sme_tile/abstract_lib.tcl > /dev/null)))
 
 # Run the stages from the clock tree on with eight threads, pinned so that

@@ -3,6 +3,7 @@
 # One corner a session, because with several loaded every view gets the
 # slow corner's clock-to-output, which hides hold misses at the engine.
 source flow/common/platform.tcl
+source flow/common/view_checks.tcl
 
 set corner $::env(TILE_CORNER)
 set output build/sme_tile/sme_tile_$corner.lib
@@ -16,7 +17,14 @@ set ::timing_view 1
 if {[llength [get_cells -quiet clkbuf_*]] > 0} {
   set ::clock_tree_built 1
 }
+
+# Read the SDC without its input drivers. The writer would count a driver
+# into every arc, and the check tables below give each input's transition.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {}
 read_sdc constraints/sme_tile_flow.sdc
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
 set_platform_rc
 
 # Annotate the routed tile from its extraction, a placed one from placement
@@ -26,5 +34,12 @@ if {[info exists ::env(TILE_SPEF)] && $::env(TILE_SPEF) ne ""} {
   estimate_parasitics -placement
 }
 
-write_timing_model -library_name sme_tile_$corner -cell_name sme_tile $output.tmp
-file rename -force $output.tmp $output
+# Write the scalar view, then turn its setup and hold arcs into derated
+# tables over the input transition. Every input of the tile is on clk.
+write_timing_model -library_name sme_tile_$corner -cell_name sme_tile $output.scalar
+set inputs [get_ports -filter "direction == input && name != clk"]
+set transitions {5 25 50 100 200 320}
+view_launch_at_edge clk $inputs
+set slacks [view_input_slack_tables $inputs $transitions]
+view_check_tables $output.scalar $output $slacks $transitions
+file delete $output.scalar
