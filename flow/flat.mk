@@ -55,12 +55,14 @@ $(foreach mode,func shift,$(foreach corner,ss ff,$(eval $(call stage,$(FLAT)/fla
 	$(FLAT_NETLISTS) $(FLAT_SPEFS) constraints/sme_engine_$(mode).sdc $(FLAT_SCRIPTS),\
 	$(call flat_session,flat,$(mode),$(corner),$(FLAT)/flat_$(mode)_$(corner))))))
 
-# Sessions of the engine with the tile's Liberty view
+# Sessions of the engine with the tile's Liberty view, the shift mode with
+# the tile's shift view
 MODEL_REPORTS := $(foreach mode,func shift,$(foreach corner,ss ff,$(FLAT)/model_$(mode)_$(corner).rpt))
+model_view = $(FLAT_TILE_VIEWS)/sme_tile_$(if $(filter shift,$(1)),shift_)$(2).lib
 
 $(foreach mode,func shift,$(foreach corner,ss ff,$(eval $(call stage,$(FLAT)/model_$(mode)_$(corner).rpt,\
-	build/sme_engine/final.v build/sme_engine/final.spef $(FLAT_TILE_VIEWS)/sme_tile_$(corner).lib constraints/sme_engine_$(mode).sdc $(FLAT_SCRIPTS),\
-	$(call flat_session,model,$(mode),$(corner),$(FLAT)/model_$(mode)_$(corner),FLAT_TILE_LIBERTY=$(FLAT_TILE_VIEWS)/sme_tile_$(corner).lib)))))
+	build/sme_engine/final.v build/sme_engine/final.spef $(call model_view,$(mode),$(corner)) constraints/sme_engine_$(mode).sdc $(FLAT_SCRIPTS),\
+	$(call flat_session,model,$(mode),$(corner),$(FLAT)/model_$(mode)_$(corner),FLAT_TILE_LIBERTY=$(call model_view,$(mode),$(corner)))))))
 
 # Run the flat sessions side by side, then judge every report. A session
 # that fails leaves no report, which the check counts as a failure.

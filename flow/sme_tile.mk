@@ -61,6 +61,10 @@ $(eval $(call stage,$(TILE)/sme_tile.lef,flow/sme_tile/abstract_lef.tcl $(TILE_A
 $(foreach corner,ss tt ff,$(eval $(call stage,$(TILE)/sme_tile_$(corner).lib,flow/sme_tile/abstract_lib.tcl flow/common/view_checks.tcl $(TILE_COMMON) $(TILE_ABSTRACT_SOURCE) $(TILE_ABSTRACT_SPEF),\
 	TILE_DATABASE=$(TILE_ABSTRACT_SOURCE) TILE_SPEF=$(TILE_ABSTRACT_SPEF) TILE_CORNER=$(corner) $(TILE_OPENROAD) -log $(TILE)/abstract_$(corner).log flow/sme_tile/abstract_lib.tcl > /dev/null)))
 
+# Shift mode views, which the model-to-flat comparison reads in that mode
+$(foreach corner,ss ff,$(eval $(call stage,$(TILE)/sme_tile_shift_$(corner).lib,flow/sme_tile/abstract_lib.tcl flow/common/view_checks.tcl $(TILE_COMMON) constraints/sme_tile_shift.sdc $(TILE_ABSTRACT_SOURCE) $(TILE_ABSTRACT_SPEF),\
+	TILE_DATABASE=$(TILE_ABSTRACT_SOURCE) TILE_SPEF=$(TILE_ABSTRACT_SPEF) TILE_CORNER=$(corner) TILE_VIEW_MODE=shift $(TILE_OPENROAD) -log $(TILE)/abstract_shift_$(corner).log flow/sme_tile/abstract_lib.tcl > /dev/null)))
+
 # Run the stages from the clock tree on with eight threads, pinned so that
 # the detailed router repeats its result
 TILE_ROUTE_THREADS := 8
