@@ -53,13 +53,43 @@ repair_design -slew_margin 20
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_last_gasp -repair_tns 100
 
-# Delay buffers in front of each pin below 10 ps of hold at FF, one BUFx2
+# Delay buffers in front of each pin below 5 ps of hold at FF, one BUFx2
 # RVT for each 10 ps missing, while 40 ps of setup at SS remains
+# The tile views carry the derate of the tile's own paths, and put hold at
+# the weight inputs within 1.6 ps of flat timing. Views without it read
+# those inputs 10 ps optimistic and needed a 10 ps target here.
 # Slew repair in the same round can speed up a path that this count reads
 # as slow: a net that repair_design splits keeps its extracted load. A
 # requantizer scan input read +26.4 ps here and -3.3 ps once extracted, so
 # a second round on the first round's extraction repairs what is left.
-set hold_buffers [eco_hold_buffers 10.0 BUFx2_ASAP7_75t_R 10.0 25.0 40.0]
+set hold_buffers [eco_hold_buffers 5.0 BUFx2_ASAP7_75t_R 10.0 25.0 40.0]
+
+# Move the buffers of tile pins to the pin
+# eco_hold_buffers puts a buffer at its load's cell, which for a tile pin
+# is the tile's lower-left corner.
+foreach name $hold_buffers {
+  set inst [$block findInst $name]
+  set net [[$inst findITerm Y] getNet]
+  while {$net ne "NULL"} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[[$load getMaster] isBlock]} {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+          error "eco: [$load getName]/[[$iterm getMTerm] getName] has no pin shape"
+        }
+        $inst setLocation $x $y
+      } elseif {[lsearch -exact $hold_buffers [$load getName]] >= 0} {
+        set next [[$load findITerm Y] getNet]
+      }
+    }
+    set net $next
+  }
+}
 
 # Legalize the new and resized cells, then route every net near them again
 join_control_fence
