@@ -52,8 +52,9 @@ check-shares:
 	SHARES_LEVEL=sme_tile openroad -no_init -exit flow/common/shares.tcl
 	SHARES_LEVEL=sme_engine openroad -no_init -exit flow/common/shares.tcl
 
-# Swap a third of the tile's cells to SLVT in a copy, and double the engine's
-# ECO hold buffers in another, and expect the check to fail on each
+# Swap a third of the tile's cells to SLVT in a copy, and add ECO hold
+# buffers to 10% of the engine's cell area in another, and expect the check
+# to fail on each
 check-shares-fault:
 	mkdir -p build/shares_fault
 	SHARES_SOURCE=build/sme_tile/final.odb SHARES_DATABASE=build/shares_fault/sme_tile.odb openroad -no_init -exit tests/cases/shares_fault.tcl
@@ -65,7 +66,7 @@ check-shares-fault:
 	SHARES_SOURCE=build/sme_engine/final.odb SHARES_DATABASE=build/shares_fault/sme_engine.odb openroad -no_init -exit tests/cases/shares_hold_fault.tcl
 	if SHARES_LEVEL=sme_engine SHARES_DATABASE=build/shares_fault/sme_engine.odb openroad -no_init -exit flow/common/shares.tcl \
 	  > build/shares_fault/sme_engine.log 2>&1; then \
-	  cat build/shares_fault/sme_engine.log; echo "shares fault: the check passed an engine copy with doubled ECO hold buffers"; exit 1; \
+	  cat build/shares_fault/sme_engine.log; echo "shares fault: the check passed an engine copy with added ECO hold buffers"; exit 1; \
 	fi
 	grep -q '^FAIL sme_engine hold buffers' build/shares_fault/sme_engine.log \
 	  || { cat build/shares_fault/sme_engine.log; echo "shares fault: the check does not fail on the hold buffers"; exit 1; }
