@@ -9,6 +9,9 @@ proc stop {text} {
 # Arguments: flat pin table, model pin table, source view, damaged view.
 # The shifted port is the one that agrees within the tolerance on the most
 # tiles, so that the shift alone takes those tiles out of tolerance.
+# Only weight inputs are taken, which the engine drives from its own pins.
+# A neighbour input shares its worst path with the neighbour's output pin,
+# whose slack the shift moves too.
 lassign $argv flat_path model_path source_path output_path
 set shift 50.0
 set tolerance 20.0
@@ -34,7 +37,7 @@ set agreeing {}
 set largest {}
 dict for {pin entry} $model {
   lassign $entry direction model_slack
-  if {$direction ne "input" || ![regexp {^(u_tile_r\d+_c\d+)/(.+)$} $pin -> tile port]} {
+  if {$direction ne "input" || ![regexp {^(u_tile_r\d+_c\d+)/(wgt_.+)$} $pin -> tile port]} {
     continue
   }
   dict lappend agreeing $port
