@@ -25,6 +25,8 @@ HANDOFF_sme_tile := \
 	$(TILE)/sme_tile_ss.lib:sme_tile_ss.lib \
 	$(TILE)/sme_tile_tt.lib:sme_tile_tt.lib \
 	$(TILE)/sme_tile_ff.lib:sme_tile_ff.lib \
+	$(TILE)/sme_tile_shift_ss.lib:sme_tile_shift_ss.lib \
+	$(TILE)/sme_tile_shift_ff.lib:sme_tile_shift_ff.lib \
 	$(TILE)/final.v:sme_tile.v \
 	$(TILE)/final.spef:sme_tile.spef \
 	$(TILE)/final.gds:sme_tile.gds \
@@ -62,9 +64,16 @@ Juneberry-SME hand-off
 
 Each folder holds one hardened block: the abstract LEF, Liberty at SS, TT
 and FF, the final netlist, its extracted SPEF, the GDS, the SDC of each
-sign-off mode and the pin-order file. The Liberty views model the
-functional mode, with scan_en held at 0 and without on-chip variation
-derates.
+sign-off mode and the pin-order file. The tile also has Liberty of its
+shift mode at SS and FF. The engine's Liberty models the functional mode,
+with scan_en held at 0. The tile's functional Liberty leaves scan_en free,
+so that it also serves the shift mode, where it is pessimistic on inputs
+that reach a clock gate's enable.
+
+The setup and hold arcs of every Liberty view are tables over the input
+transition and hold the 5% on-chip variation derate of the block's own
+paths. Derate only cell and net delays above them (set_timing_derate
+-cell_delay and -net_delay), which reaches their clock to output arcs.
 
 The SDC files read standalone from their folder. The mode files
 sme_tile_func.sdc and sme_tile_shift.sdc source sme_tile.sdc and
