@@ -32,7 +32,7 @@ Hand-off views
    * - Liberty
      - Tile, engine
      - Timing models at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V,
-       0 C)
+       0 C), and shift mode models of the tile at SS and FF
    * - SPEF
      - Tile, engine
      - Parasitics extracted from the final layout, one file for each corner
@@ -43,9 +43,22 @@ Hand-off views
      - Engine
      - Pin order on each edge, with layers, for the chip floorplan
 
-The Makefile builds every view from a clean checkout. Timing of the engine with
-the tile's Liberty agrees with flat timing within 20 ps on every path that crosses
-a tile boundary, so you can time the chip with the engine's or the tile's models.
+The Makefile builds every view from a clean checkout.
+
+Each Liberty model holds the 5% OCV derate of the block's own paths in its
+setup and hold arcs, which are tables over the input transition up to 320 ps.
+Apply your derate to cell and net delays only (``set_timing_derate
+-cell_delay`` and ``-net_delay``), so that it reaches the models' clock to
+output arcs and not their checks again. The functional models are written with
+``scan_en`` free and also serve the shift mode, where they are pessimistic on
+inputs that reach a clock gate's enable. The tile's shift mode models leave
+those checks out.
+
+A Liberty model cannot carry clock reconvergence pessimism removal inside the
+block, so a path that leaves a tile and returns into the same tile is timed
+pessimistically. At the engine, the scan turn-around at column 7 reads 26 ps
+less slack with the tile's models than in flat timing. Every other tile pin
+agrees with flat timing within 20 ps.
 
 
 Pins

@@ -216,6 +216,24 @@ corner named. A dash means that the stage reached does not give the figure.
      - 0
      - 0
      - 3,816 um2, 56%
+   * - Engine on derated tile views, 10 ps hold target
+     - engine
+     - first ECO round; the second stopped (DPL-0036)
+     - +31.2
+     - 0
+     - -3.9 (FF, routed)
+     - 0
+     - 0
+     - 3,702 um2 of engine cells
+   * - Engine on derated tile views, 5 ps hold target
+     - engine
+     - GDS, extracted, whole sign-off PASS
+     - +30.1
+     - 0
+     - +4.4 (FF)
+     - 0
+     - 0
+     - 3,555 um2 of engine cells
 
 Records:
 
@@ -228,5 +246,6 @@ Records:
 - *Engine balanced tree* (engine_balanced_tree.rst): the balanced spine that matches the tile clock pins at both corners.
 - *Tile port hold delay and setup ECO* (tile_port_hold.rst): hold delay ahead of the port buffers and the setup and hold ECO, met at SS and FF.
 - *Engine route, ECO and first whole sign-off* (engine_route_signoff.rst): the engine's detailed route, its ECO rounds and its whole sign-off runs.
+- *Tile views with derated check tables* (tile_views.rst): the tile's Liberty views against flat timing, and the engine built again on the new views.
 
 Pictures of the placed and routed tile and engine are in img/.

@@ -4,7 +4,7 @@ Juneberry-SME is a balanced-sparsity INT8 matrix-vector engine for batch-one LLM
 
 ![Routed engine: control column on the west, 16 tiles, the clock tree in the middle channel](runs/img/sme_engine_route.png)
 
-Both hardened levels are signed off. The tile (`sme_tile`) and the engine (`sme_engine`) each gave SIGNOFF PASS in a whole sign-off run, every check in both modes at every corner: the tile with setup +4.3 ps at SS and hold +1.3 ps at FF, the engine with setup +57.2 ps at SS and hold +9.2 ps at FF. Their figures are in `runs/signoff.csv`. One own check still misses: the tile's Liberty view differs from flat timing by more than 20 ps on a quarter of the tile pins (see Status).
+Both hardened levels are signed off. The tile (`sme_tile`) and the engine (`sme_engine`) each gave SIGNOFF PASS in a whole sign-off run, every check in both modes at every corner: the tile with setup +4.3 ps at SS and hold +1.3 ps at FF, the engine with setup +30.2 ps at SS and hold +4.6 ps at FF. Their figures are in `runs/signoff.csv`. One own check still misses: the tile's Liberty view is 26 ps pessimistic against flat timing on the 4 pins of the scan turn-around at column 7 (see Status).
 
 ## Targets and results
 
@@ -16,15 +16,15 @@ Both hardened levels are signed off. The tile (`sme_tile`) and the engine (`sme_
 | Engine placed setup at SS | within about 50 ps | +113.8 ps | *Engine placement and trial clock tree* |
 | Spine delay | 47 ps per 100 um | 37.8 ps per 100 um | *Engine placement and trial clock tree* |
 | Tile clock latency | 120 to 200 ps at SS | 146.9 to 165.1 ps on every one of the 16 instances, flat timing | `make check-clock` on the final layouts |
-| Insertion delay | at most 595 ps | 552.3 ps at SS, flat timing without derate (538.1 ps in the flow's extraction) | `make check-clock` on the final layouts |
-| Block skew | at most 100 ps | 56.1 ps at SS over all registers, flat timing without derate | `make check-clock` on the final layouts |
-| Tile clock pins | within about 20 ps | 3.1 ps at SS and FF, extracted | *Engine route, ECO and first whole sign-off* |
+| Insertion delay | at most 595 ps | 552.2 ps at SS, flat timing without derate (538.0 ps in the flow's extraction) | `make check-clock` on the final layouts |
+| Block skew | at most 100 ps | 56.0 ps at SS over all registers, flat timing without derate | `make check-clock` on the final layouts |
+| Tile clock pins | within about 20 ps | 3.1 ps at SS and FF, extracted | *Tile views with derated check tables* |
 | Tile routed timing | setup and hold met at SS and FF | +4.3 ps and +1.3 ps in sign-off | tile sign-off run in `runs/signoff.csv` |
-| Engine routed timing | setup and hold met at SS and FF | setup +57.2 ps at SS, hold +9.2 ps at FF in sign-off | engine sign-off run in `runs/signoff.csv` |
-| Flat timing | met in func and shift at SS and FF | func setup +32.7 ps at SS, hold +2.7 ps at FF; shift setup +709.0 ps, hold +2.7 ps | `make flat-timing` on the final layouts |
-| Model against flat timing | within 20 ps on every tile pin | missed: 2,657 of 10,620 pins over 20 ps for setup at SS (worst 65.9 ps), 342 for hold at FF (worst 25.0 ps) | `make check-model-flat` on the final layouts |
-| Hold buffers | under 8% of cell area | tile 3.41%, engine 6.69% | `make check-shares` on the final layouts |
-| SLVT | at most 28% of cells | tile 2.30%, engine 21.65% | `make check-shares` on the final layouts |
+| Engine routed timing | setup and hold met at SS and FF | setup +30.2 ps at SS, hold +4.6 ps at FF in sign-off | engine sign-off run in `runs/signoff.csv` |
+| Flat timing | met in func and shift at SS and FF | func setup +32.9 ps at SS, hold +4.5 ps at FF; shift setup +706.9 ps, hold +4.5 ps | `make flat-timing` on the final layouts |
+| Model against flat timing | within 20 ps on every tile pin | missed: 4 of 10,620 pins over 20 ps for setup at SS in each mode (26.1 ps, the view pessimistic, scan turn-around at column 7); hold within 15.7 ps on every pin | `make check-model-flat` on the final layouts |
+| Hold buffers | under 8% of cell area | tile 3.41%, engine 4.77% | `make check-shares` on the final layouts |
+| SLVT | at most 28% of cells | tile 2.30%, engine 22.53% | `make check-shares` on the final layouts |
 | Static IR drop | 1% in the tile, 2% at the top, 3% a rail in total | tile 0.31% (VSS), 0.30% (VDD); engine 1.08% (VDD), 1.02% (VSS) | sign-off runs |
 | DRC and LVS | clean | tile clean; engine clean | sign-off runs |
 | Window latency | at most 12 cycles | 11 cycles (182 windows) or 12 with a window ahead in the skid buffer (496) | `make sim-latency` |
@@ -37,13 +37,15 @@ The runs are listed in [runs/README.rst](runs/README.rst), and the specification
 
 The RTL and the outline are frozen (tile die 79.65 x 90.45 um, core 77.49 x 88.29 um; engine die 759.9 x 199.3 um, core 757.7 x 197.1 um; see the specification, Outline). A later RTL change needs a reason from a report, a review or a failing test.
 
-Closed: the specification and reference model, the RTL at full size with `LANES = 7`, the testbench with twelve runs, coverage and mutants in CI, constraints for `func` and `shift` at both levels, both levels placed on their designed floorplans with scan stitched, the tile routed to GDS with a scripted setup and hold ECO stage and signed off (SIGNOFF PASS, every check), and the engine routed to GDS on the signed-off tile with its balanced clock tree and a two-round ECO stage. CI (`.ci/run` on a clean clone with an empty HOME) passed at commit 22edb4d. On the final layouts, flat timing of both netlists meets setup and hold in both modes at SS and FF, the clock check, the hold buffer and SLVT shares, the floorplan and scan targets, the four-state reset run, the window latency run and the scan shift run through all 11 chains pass, and each of these checks fails on its fault input.
+Closed: the specification and reference model, the RTL at full size with `LANES = 7`, the testbench with twelve runs, coverage and mutants in CI, constraints for `func` and `shift` at both levels, both levels placed on their designed floorplans with scan stitched, the tile routed to GDS with a scripted setup and hold ECO stage and signed off (SIGNOFF PASS, every check), and the engine routed to GDS on the signed-off tile with its balanced clock tree and a two-round ECO stage, and signed off (SIGNOFF PASS, every check). On the final layouts, flat timing of both netlists meets setup and hold in both modes at SS and FF, and the clock check, the hold buffer and SLVT shares, the floorplan and scan targets, the four-state reset run, the window latency run and the scan shift run through all 11 chains pass. Each of these checks, and the model-to-flat comparison, fails on its fault input.
 
-The engine's whole sign-off run (`signoff run signoff/sme_engine.toml --record`, on the final layout of commit 22edb4d) gave SIGNOFF PASS with 29 checks passed: coverage 100% of lines and branches, mutants 100% and 90% in control logic, DRC clean with 258 rules run, LVS clean, static IR drop 1.08%, 228 mW at TT on the workload run, port register skew 21.5 ps at SS. The record is in `runs/signoff.csv` and *Engine route, ECO and first whole sign-off*.
+The tile's Liberty views carry the 5% derate of the tile's own paths in their setup and hold arcs, as tables over the input transition, and the tile also has shift mode views. The views without the derate had missed the model-to-flat bound on 2,657 pins for setup and 342 for hold. The engine was built again from synthesis on the new views, with its ECO hold target lowered from 10 to 5 ps, because the views no longer read the weight inputs 10 ps optimistic. See *Tile views with derated check tables*.
 
-Open: the tile's Liberty view against flat timing (`make check-model-flat`) misses the 20 ps bound on 2,657 pins for setup and 342 for hold, listed in `signoff/pending`; the view carries no OCV derate. `make signoff` has run from a clean clone, but not on the last commit: started at commit 81f4f0d and moved forward to 67dd3c5 during the run, each change before make reached the stage that reads it, it built both levels to GDS, signed off the tile (SIGNOFF PASS), failed the engine's sign-off on a missing tile TT view, which the Makefile now builds first, then ran the project's checks and built the hand-off package. Its flat timing read the engine before the second ECO round and missed hold at FF by 2.6 ps, and it ended with an error for those two failures and the model-to-flat miss. The hand-off package (`make handoff`: LEF, Liberty at SS, TT and FF, netlist, SPEF, GDS, SDC and pin order of both blocks) was built from the final layouts at commit 22edb4d, with only this file and `signoff/pending` edited in the working tree.
+The engine's whole sign-off run (`signoff run signoff/sme_engine.toml --record`, on the final layout of commit b6c80f8) gave SIGNOFF PASS with 29 checks passed: setup +30.2 ps at SS and hold +4.6 ps at FF, coverage 100% of lines and branches, mutants 100% and 90% in control logic, DRC clean with 258 rules run, LVS clean, static IR drop 1.08%, 228 mW at TT on the workload run, port register skew 21.0 ps at SS. The tile's figures come from its whole sign-off run on the same tile layout. Both are in `runs/signoff.csv`.
 
-The figures in this file come from the runs named in the table. The engine's final layout, flat timing, clock check and shares come from commit 22edb4d, whose engine stages match the working layout: the first ECO round ran under the previous wording of its script, with the same settings.
+Open: the model-to-flat comparison (`make check-model-flat`) misses the 20 ps bound on the 4 pins of the scan turn-around at column 7 in each mode, where the view reads 26.1 ps less slack than flat timing. That path leaves a tile and comes back into the same tile, and only flat timing removes the derate of the tile's shared clock path. The miss is listed in `signoff/pending`. `make signoff` runs whole from a clean clone as described in *Tile views with derated check tables*. The hand-off package (`make handoff`, 24 files) was built from the final layouts.
+
+The figures in this file come from the runs named in the table, on the layouts of commit b6c80f8. The later commits change the fault inputs of two checks, the hand-off list and documents.
 
 ## Use
 
