@@ -77,6 +77,9 @@ signoff-tile: build/sme_tile/final.gds
 signoff-engine: build/sme_engine/final.gds $(TILE_VIEW_FILES)
 	signoff run signoff/sme_engine.toml -j $(SIGNOFF_JOBS) --out build/signoff/sme_engine
 
+# Run the checks one after another, also under make -j: flat-timing and
+# check-model-flat each start a sub-make on the same flat sessions, which
+# run side by side inside it
 own-checks: build/sme_tile/final.odb build/sme_engine/final.odb
-	$(MAKE) -k check-targets check-shares sims check-targets-fault check-shares-fault sims-fault \
+	$(MAKE) -j1 -k check-targets check-shares sims check-targets-fault check-shares-fault sims-fault \
 	  flat-timing check-model-flat check-clock check-flat-timing-fault check-model-flat-fault check-clock-fault
