@@ -183,3 +183,30 @@ neighbours' ``win_out_data[62]``, on the same path, moved with it, which the
 fault check counts as movement without damage; the fault now takes a weight
 input (``wgt_valid``, moved by 50 ps on all 16 tiles, no other pin moved).
 Both fault runs were run again on the same layouts and pass.
+
+Clean-clone run
+---------------
+
+``make -j2 signoff`` ran in a fresh clone with an empty HOME, started at
+commit b6c80f8. The clone was moved forward to 45e31e5 during the tile's
+sign-off and to 9d3094c before the engine's sign-off. Those commits change
+the two fault inputs above, the hand-off list and its notes, and the
+records, which the engine's sign-off compares its figures with. The make
+process itself kept the makefiles of b6c80f8.
+
+It built both levels to GDS with the same figures as the working build
+(engine setup +30.1 ps at SS and hold +4.4 ps at FF after extraction, hold
+buffers 4.76%), and the tile's sign-off gave SIGNOFF PASS with its recorded
+figures matched. The engine's sign-off gave SIGNOFF PASS with 29 checks
+passed and its 16 recorded figures matched. The hand-off step built the
+package from the makefiles of b6c80f8 (22 files, without the tile's shift
+views). The run ended with an error, for the checks below.
+
+Under ``make -j2``, flat-timing and check-model-flat each started a sub-make
+on the same flat sessions at once, and three of the four flat sessions
+stopped on a report file that the other had removed. That sub-make was
+stopped, the project's checks were set to run one after another (commit
+0123507), and ``make -k own-checks`` ran again in the clone at that commit.
+Every check and fault run passed except the model-to-flat comparison, with
+the same figures as above (flat timing func +32.9 ps at SS and +4.5 ps at
+FF, 4 pins over 20 ps in each mode).

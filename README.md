@@ -43,9 +43,9 @@ The tile's Liberty views carry the 5% derate of the tile's own paths in their se
 
 The engine's whole sign-off run (`signoff run signoff/sme_engine.toml --record`, on the final layout of commit b6c80f8) gave SIGNOFF PASS with 29 checks passed: setup +30.2 ps at SS and hold +4.6 ps at FF, coverage 100% of lines and branches, mutants 100% and 90% in control logic, DRC clean with 258 rules run, LVS clean, static IR drop 1.08%, 228 mW at TT on the workload run, port register skew 21.0 ps at SS. The tile's figures come from its whole sign-off run on the same tile layout. Both are in `runs/signoff.csv`.
 
-Open: the model-to-flat comparison (`make check-model-flat`) misses the 20 ps bound on the 4 pins of the scan turn-around at column 7 in each mode, where the view reads 26.1 ps less slack than flat timing. That path leaves a tile and comes back into the same tile, and only flat timing removes the derate of the tile's shared clock path. The miss is listed in `signoff/pending`. `make signoff` runs whole from a clean clone as described in *Tile views with derated check tables*. The hand-off package (`make handoff`, 24 files) was built from the final layouts.
+Open: the model-to-flat comparison (`make check-model-flat`) misses the 20 ps bound on the 4 pins of the scan turn-around at column 7 in each mode, where the view reads 26.1 ps less slack than flat timing. That path leaves a tile and comes back into the same tile, and only flat timing removes the derate of the tile's shared clock path. The miss is listed in `signoff/pending`. `make -j2 signoff` ran from a clean clone with an empty HOME, started at commit b6c80f8 and moved forward during the run to 9d3094c by commits that change only fault inputs, the hand-off list and records. It built both levels to GDS with the working build's figures and gave SIGNOFF PASS on both, with every recorded figure matched. Its own checks stopped on a race between two sub-makes under `-j2`, fixed in commit 0123507, and `make -k own-checks` then ran in the clone at that commit with every check and fault run passing except the model-to-flat comparison. See *Tile views with derated check tables*. The hand-off package (`make handoff`, 24 files) was built from the final layouts.
 
-The figures in this file come from the runs named in the table, on the layouts of commit b6c80f8. The later commits change the fault inputs of two checks, the hand-off list and documents.
+The figures in this file come from the runs named in the table, on the layouts of commit b6c80f8. The later commits change the fault inputs of two checks, the hand-off list, the order of the own checks under `make -j` and documents.
 
 ## Use
 
