@@ -11,17 +11,17 @@ sims-fault: sim-xreset-fault sim-latency-fault sim-scan-fault
 
 # four-state reset run of the RTL in Icarus
 sim-xreset:
-	bash tests/sims/run_xreset.sh
+	bash tests/sims/run_rtl_sim.sh xreset
 
 sim-xreset-fault:
-	bash tests/sims/run_xreset.sh --fault
+	bash tests/sims/run_rtl_sim.sh xreset --fault
 
 # window latency to the column 7 lanes
 sim-latency:
-	bash tests/sims/run_latency.sh
+	bash tests/sims/run_rtl_sim.sh latency
 
 sim-latency-fault:
-	bash tests/sims/run_latency.sh --fault
+	bash tests/sims/run_rtl_sim.sh latency --fault
 
 # scan shift through every chain of the placed tile and engine
 sim-scan: build/sme_tile/3_place.odb build/sme_engine/3_place.odb

@@ -10,62 +10,10 @@ module latency_tb;
   localparam int RING = 32;
   localparam int MAX_WINDOWS = 4096;
   localparam int MAX_LATENCY = 1024;
-  localparam logic [11:0] REG_CTRL = 12'h000;
 
-  // engine ports
-  logic clk;
-  logic rst_n;
-  logic win_valid;
-  logic win_ready;
-  logic [WIN_BITS-1:0] win_data;
-  logic win_issue;
-  logic res_valid;
-  logic res_ready;
-  logic [15:0] res_data;
-  logic res_last;
-  logic [TILES-1:0] wgt_valid;
-  logic [TILES*TILE_WGT_BITS-1:0] wgt_data;
-  logic pclk;
-  logic presetn;
-  logic psel;
-  logic penable;
-  logic pwrite;
-  logic [11:0] paddr;
-  logic [31:0] pwdata;
-  logic [31:0] prdata;
-  logic pready;
-  logic pslverr;
-  logic scan_en;
-  logic [SCAN_CHAINS-1:0] scan_in;
-  logic [SCAN_CHAINS-1:0] scan_out;
+  localparam string SIM = "latency";
 
-  sme_engine dut (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .win_valid (win_valid),
-    .win_ready (win_ready),
-    .win_data  (win_data),
-    .win_issue (win_issue),
-    .res_valid (res_valid),
-    .res_ready (res_ready),
-    .res_data  (res_data),
-    .res_last  (res_last),
-    .wgt_valid (wgt_valid),
-    .wgt_data  (wgt_data),
-    .pclk      (pclk),
-    .presetn   (presetn),
-    .psel      (psel),
-    .penable   (penable),
-    .pwrite    (pwrite),
-    .paddr     (paddr),
-    .pwdata    (pwdata),
-    .prdata    (prdata),
-    .pready    (pready),
-    .pslverr   (pslverr),
-    .scan_en   (scan_en),
-    .scan_in   (scan_in),
-    .scan_out  (scan_out)
-  );
+  `include "engine_harness.svh"
 
   // Probes of the lane window copies of tiles (0,7) and (1,7)
   // Flat vectors, row r lane l at index LANES*r+l
@@ -98,7 +46,6 @@ module latency_tb;
   // traffic controls
   int offer_percent = 0;
   bit consumer_ready = 1'b1;
-  int errors = 0;
   longint cycle = 0;
 
   // window records
@@ -132,24 +79,6 @@ module latency_tb;
 
   // weight feeder ring
   logic issue_ring [RING];
-
-  initial begin
-    clk = 1'b0;
-    forever #0.5 clk = ~clk;
-  end
-
-  initial begin
-    pclk = 1'b0;
-    #0.3;
-    forever #5.0 pclk = ~pclk;
-  end
-
-  function automatic void error(string message);
-    errors++;
-    if (errors <= 20) begin
-      $display("latency: cycle %0d: %s", cycle, message);
-    end
-  endfunction
 
   // Find a window by the number in its low word
   function automatic int window_id(logic [WIN_BITS-1:0] data);
@@ -298,35 +227,6 @@ module latency_tb;
     res_ready = consumer_ready;
   end
 
-  // APB write with one wait state
-  task automatic write_register(logic [11:0] address, logic [31:0] data);
-    int waits;
-    @(posedge pclk);
-    #1.0;
-    psel = 1'b1;
-    penable = 1'b0;
-    pwrite = 1'b1;
-    paddr = address;
-    pwdata = data;
-    @(posedge pclk);
-    #1.0;
-    penable = 1'b1;
-    waits = 0;
-    while (pready !== 1'b1 && waits < 20) begin
-      @(posedge pclk);
-      #1.0;
-      waits++;
-    end
-    if (pready !== 1'b1 || pslverr !== 1'b0) begin
-      error($sformatf("write of %h to %h: pready %b pslverr %b", data, address, pready, pslverr));
-    end
-    @(posedge pclk);
-    #1.0;
-    psel = 1'b0;
-    penable = 1'b0;
-    pwrite = 1'b0;
-  endtask
-
   task automatic run_cycles(int count);
     repeat (count) @(posedge clk);
   endtask
@@ -348,20 +248,7 @@ module latency_tb;
 
   // stimulus
   initial begin
-    rst_n = 1'b0;
-    presetn = 1'b0;
-    win_valid = 1'b0;
-    win_data = '0;
-    res_ready = 1'b1;
-    wgt_valid = '0;
-    wgt_data = '0;
-    psel = 1'b0;
-    penable = 1'b0;
-    pwrite = 1'b0;
-    paddr = '0;
-    pwdata = '0;
-    scan_en = 1'b0;
-    scan_in = '0;
+    drive_reset_inputs();
     for (int i = 0; i < RING; i++) begin
       issue_ring[i] = 1'b0;
     end

@@ -11,69 +11,11 @@ module xreset_tb;
   localparam int PASS_WINDOWS = 64;
   localparam int RING = 32;
 
-  // register offsets
-  localparam logic [11:0] REG_CTRL = 12'h000;
-  localparam logic [11:0] REG_PASS_LEN = 12'h004;
-  localparam logic [11:0] REG_RQ_SCALE = 12'h008;
-  localparam logic [11:0] REG_RQ_SHIFT = 12'h00C;
+  localparam string SIM = "xreset";
 
-  // engine ports
-  logic clk;
-  logic rst_n;
-  logic win_valid;
-  logic win_ready;
-  logic [WIN_BITS-1:0] win_data;
-  logic win_issue;
-  logic res_valid;
-  logic res_ready;
-  logic [15:0] res_data;
-  logic res_last;
-  logic [TILES-1:0] wgt_valid;
-  logic [TILES*TILE_WGT_BITS-1:0] wgt_data;
-  logic pclk;
-  logic presetn;
-  logic psel;
-  logic penable;
-  logic pwrite;
-  logic [11:0] paddr;
-  logic [31:0] pwdata;
-  logic [31:0] prdata;
-  logic pready;
-  logic pslverr;
-  logic scan_en;
-  logic [SCAN_CHAINS-1:0] scan_in;
-  logic [SCAN_CHAINS-1:0] scan_out;
-
-  sme_engine dut (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .win_valid (win_valid),
-    .win_ready (win_ready),
-    .win_data  (win_data),
-    .win_issue (win_issue),
-    .res_valid (res_valid),
-    .res_ready (res_ready),
-    .res_data  (res_data),
-    .res_last  (res_last),
-    .wgt_valid (wgt_valid),
-    .wgt_data  (wgt_data),
-    .pclk      (pclk),
-    .presetn   (presetn),
-    .psel      (psel),
-    .penable   (penable),
-    .pwrite    (pwrite),
-    .paddr     (paddr),
-    .pwdata    (pwdata),
-    .prdata    (prdata),
-    .pready    (pready),
-    .pslverr   (pslverr),
-    .scan_en   (scan_en),
-    .scan_in   (scan_in),
-    .scan_out  (scan_out)
-  );
+  `include "engine_harness.svh"
 
   // run state
-  int errors = 0;
   int core_samples = 0;
   int apb_samples = 0;
   int core_edges = 0;
@@ -92,24 +34,9 @@ module xreset_tb;
   logic issue_ring [RING];
   logic [TILE_WGT_BITS-1:0] slice_ring [RING][TILES];
 
-  // Clocks, with pclk offset so that no edges meet
-  initial begin
-    clk = 1'b0;
-    forever #0.5 clk = ~clk;
-  end
-
-  initial begin
-    pclk = 1'b0;
-    #0.3;
-    forever #5.0 pclk = ~pclk;
-  end
-
   // report an unknown output
   task automatic flag(string domain, string name, string value);
-    errors++;
-    if (errors <= 12) begin
-      $display("xreset: %0.1f ns %s output %s = %s", $realtime, domain, name, value);
-    end
+    error($sformatf("%s output %s = %s", domain, name, value));
   endtask
 
   // Check the core outputs in the middle of every clk phase
@@ -212,8 +139,7 @@ module xreset_tb;
     if (res_valid === 1'b1 && res_ready) begin
       beats++;
       if ($isunknown(res_data)) begin
-        errors++;
-        $display("xreset: %0.1f ns res_data = %h on a result beat", $realtime, res_data);
+        error($sformatf("res_data = %h on a result beat", res_data));
       end
       if (res_last === 1'b1) begin
         lasts++;
@@ -221,77 +147,10 @@ module xreset_tb;
     end
   end
 
-  // APB transfer with one wait state expected
-  task automatic apb_transfer(bit write, logic [11:0] address, logic [31:0] data,
-                              output logic [31:0] value, output logic error);
-    int waits;
-    @(posedge pclk);
-    #1.0;
-    psel = 1'b1;
-    penable = 1'b0;
-    pwrite = write;
-    paddr = address;
-    pwdata = data;
-    @(posedge pclk);
-    #1.0;
-    penable = 1'b1;
-    waits = 0;
-    while (pready !== 1'b1) begin
-      @(posedge pclk);
-      #1.0;
-      waits++;
-      if (waits > 20) begin
-        $display("xreset: APB access to %h never completed", address);
-        $display("xreset: FAIL");
-        $finish(1);
-      end
-    end
-    value = prdata;
-    error = pslverr;
-    @(posedge pclk);
-    #1.0;
-    psel = 1'b0;
-    penable = 1'b0;
-    pwrite = 1'b0;
-  endtask
-
-  task automatic write_register(logic [11:0] address, logic [31:0] data);
-    logic [31:0] value;
-    logic error;
-    apb_transfer(1'b1, address, data, value, error);
-    if (error !== 1'b0) begin
-      errors++;
-      $display("xreset: write of %h to %h ended with pslverr %b", data, address, error);
-    end
-  endtask
-
-  task automatic expect_register(logic [11:0] address, logic [31:0] expected);
-    logic [31:0] value;
-    logic error;
-    apb_transfer(1'b0, address, 32'h0, value, error);
-    if (value !== expected || error !== 1'b0) begin
-      errors++;
-      $display("xreset: register %h reads %h with pslverr %b, expected %h", address, value, error, expected);
-    end
-  endtask
-
   // stimulus
   initial begin
     // Inputs known from power-up, every register left at X
-    rst_n = 1'b0;
-    presetn = 1'b0;
-    win_valid = 1'b0;
-    win_data = '0;
-    res_ready = 1'b1;
-    wgt_valid = '0;
-    wgt_data = '0;
-    psel = 1'b0;
-    penable = 1'b0;
-    pwrite = 1'b0;
-    paddr = '0;
-    pwdata = '0;
-    scan_en = 1'b0;
-    scan_in = '0;
+    drive_reset_inputs();
     for (int i = 0; i < RING; i++) begin
       issue_ring[i] = 1'b0;
     end
