@@ -234,6 +234,24 @@ corner named. A dash means that the stage reached does not give the figure.
      - 0
      - 0
      - 3,555 um2 of engine cells
+   * - Clean-checkout make signoff, tile
+     - tile
+     - GDS, whole sign-off PASS (slack from sign-off), same layout as the working build
+     - +4.3
+     - 0
+     - +1.3 (FF)
+     - 0
+     - 0
+     - 3,816 um2, 56%
+   * - Clean-checkout make signoff, engine
+     - engine
+     - GDS, whole sign-off PASS (slack from sign-off); placement differs in one flop's orientation
+     - +46.0
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0
+     - 3,562 um2 of engine cells
 
 Records:
 
@@ -247,5 +265,6 @@ Records:
 - *Tile port hold delay and setup ECO* (tile_port_hold.rst): hold delay ahead of the port buffers and the setup and hold ECO, met at SS and FF.
 - *Engine route, ECO and first whole sign-off* (engine_route_signoff.rst): the engine's detailed route, its ECO rounds and its whole sign-off runs.
 - *Tile views with derated check tables* (tile_views.rst): the tile's Liberty views against flat timing, and the engine built again on the new views.
+- *Clean-checkout make signoff* (clean_signoff.rst): both levels built and signed off from a fresh clone at one commit, and why the engine's layout differs from the working build.
 
 Pictures of the placed and routed tile and engine are in img/.

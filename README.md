@@ -43,9 +43,11 @@ The tile's Liberty views carry the 5% derate of the tile's own paths in their se
 
 The engine's whole sign-off run (`signoff run signoff/sme_engine.toml --record`, on the final layout of commit b6c80f8) gave SIGNOFF PASS with 29 checks passed: setup +30.2 ps at SS and hold +4.6 ps at FF, coverage 100% of lines and branches, mutants 100% and 90% in control logic, DRC clean with 258 rules run, LVS clean, static IR drop 1.08%, 228 mW at TT on the workload run, port register skew 21.0 ps at SS. The tile's figures come from its whole sign-off run on the same tile layout. Both are in `runs/signoff.csv`.
 
-Open: the model-to-flat comparison (`make check-model-flat`) misses the 20 ps bound on the 4 pins of the scan turn-around at column 7 in each mode, where the view reads 26.1 ps less slack than flat timing. That path leaves a tile and comes back into the same tile, and only flat timing removes the derate of the tile's shared clock path. The miss is listed in `signoff/pending`. `make -j2 signoff` ran from a clean clone with an empty HOME, started at commit b6c80f8 and moved forward during the run to 9d3094c by commits that change only fault inputs, the hand-off list and records. It built both levels to GDS with the working build's figures and gave SIGNOFF PASS on both, with every recorded figure matched. Its own checks stopped on a race between two sub-makes under `-j2`, fixed in commit 0123507, and `make -k own-checks` then ran in the clone at that commit with every check and fault run passing except the model-to-flat comparison. See *Tile views with derated check tables*. The hand-off package (`make handoff`, 24 files) was built from the final layouts.
+Open: the model-to-flat comparison (`make check-model-flat`) misses the 20 ps bound on the 4 pins of the scan turn-around at column 7 in each mode, where the view reads 26.1 ps less slack than flat timing. That path leaves a tile and comes back into the same tile, and only flat timing removes the derate of the tile's shared clock path. The miss is listed in `signoff/pending`.
 
-The figures in this file come from the runs named in the table, on the layouts of commit b6c80f8. The later commits change the fault inputs of two checks, the hand-off list, the order of the own checks under `make -j` and documents.
+`make -j2 signoff` ran from a fresh clone of commit 72c2cf6 with an empty HOME, unchanged during the run (3 h 27 min). It built both levels to GDS, both whole sign-off runs gave SIGNOFF PASS with their record checks passed, every project check and fault run passed except the model-to-flat comparison (the same 4 pins, 26.1 ps), and the hand-off package was built (24 files). The tile came out identical to the working build. The engine did not: its placement differs in the orientation of one flop, which follows the process environment that OpenROAD starts in, and its sign-off slack is +46.0 ps at SS and +4.8 ps at FF against the working build's +30.2 and +4.6. A rebuild therefore repeats exactly only in the same environment, and each engine layout has to pass sign-off on its own. See *Clean-checkout make signoff* in runs/.
+
+The figures in the table come from the working build, on the layouts of commit b6c80f8, and from `runs/signoff.csv`. The later commits change the fault inputs of two checks, the hand-off list, the order of the own checks under `make -j`, the shared harness of the reset and latency simulations (which CI runs, with their fault runs) and documents.
 
 ## Use
 
@@ -55,7 +57,7 @@ The test command, which CI runs:
 
 It runs the model tests, the tile bench and the requantizer test, then `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile and engine flows through placement with their gates, `signoff run --early` on both placed databases, and the floorplan and scan target check. Other targets: `make test`, `make place-tile`, `make gds-tile`, `make place-engine`, `make gds-engine`, `make abstract-tile`, `make sims`, `make check-shares`, `make flat-timing`, `make check-model-flat`, `make check-clock`, `make handoff`, and `make signoff`, which builds both levels to GDS, runs the whole sign-off of each, the project's own checks with their fault runs, and the hand-off package.
 
-Build outputs go to `build/`, which you can make a link to a cache folder. A stage reruns only when the content of its inputs changes. Stages run with four threads unless `THREADS` is given, and a different thread count reruns them.
+Build outputs go to `build/`, which you can make a link to a cache folder. A stage reruns only when the content of its inputs changes. Stages run with four threads unless `THREADS` is given, and a different thread count reruns them. A stage repeats exactly at the same thread count in the same environment; the engine's placement also follows the environment that OpenROAD starts in (see *Clean-checkout make signoff* in runs/), so rebuilds that must match have to start from the same environment.
 
 ## Tools
 
