@@ -96,11 +96,13 @@ With only the clean run's variables in the environment it gave the clean
 build's placement; with any one variable added to that environment (a single
 ``D1=x`` was enough) it gave the working build's placement, and so did the
 working shell's environment, three times in a row. The result depends on the
-process environment, not on the run: OpenROAD's start-up copies the
-environment, which shifts the heap addresses of later objects, and a choice
-between two equal orientations, probably in ``optimize_mirroring``, which the
-tile's flow does not run, follows the order of those addresses. That cause is
-inferred from the experiment and was not traced in the source.
+process environment, not on the run. With ``optimize_mirroring`` left out
+of a scratch copy of the script (the tile's flow does not run it), both
+environments gave one and the same placement, so the difference comes from
+that command. Why it depends on the environment was not traced in the source;
+a likely cause is that the environment, which the process copies at start-up,
+shifts the heap addresses of later objects, and a choice between two equal
+orientations follows the order of those addresses.
 
 So a build repeats exactly only in the same environment. A chip team that
 rebuilds the engine gets one of these layouts or another one, each of which
@@ -114,6 +116,6 @@ Not done
 - The later commits (the shared harness of the reset and latency
   simulations, documents) were not part of this run. CI ran the two
   simulations and their fault runs at commit e5ffe85 and passed.
-- The flow does not yet run OpenROAD in a fixed environment or without
-  ``optimize_mirroring``. Either changes every stage's command or the
-  engine's placement, and so needs a full rebuild and sign-off of the engine.
+- The engine's flow still runs ``optimize_mirroring``. Leaving it out
+  changes the engine's placement, and so needs a rebuild and a whole sign-off
+  of the engine, which did not fit in this run.

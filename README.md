@@ -45,7 +45,7 @@ The engine's whole sign-off run (`signoff run signoff/sme_engine.toml --record`,
 
 Open: the model-to-flat comparison (`make check-model-flat`) misses the 20 ps bound on the 4 pins of the scan turn-around at column 7 in each mode, where the view reads 26.1 ps less slack than flat timing. That path leaves a tile and comes back into the same tile, and only flat timing removes the derate of the tile's shared clock path. The miss is listed in `signoff/pending`.
 
-`make -j2 signoff` ran from a fresh clone of commit 72c2cf6 with an empty HOME, unchanged during the run (3 h 27 min). It built both levels to GDS, both whole sign-off runs gave SIGNOFF PASS with their record checks passed, every project check and fault run passed except the model-to-flat comparison (the same 4 pins, 26.1 ps), and the hand-off package was built (24 files). The tile came out identical to the working build. The engine did not: its placement differs in the orientation of one flop, which follows the process environment that OpenROAD starts in, and its sign-off slack is +46.0 ps at SS and +4.8 ps at FF against the working build's +30.2 and +4.6. A rebuild therefore repeats exactly only in the same environment, and each engine layout has to pass sign-off on its own. See *Clean-checkout make signoff* in runs/.
+`make -j2 signoff` ran from a fresh clone of commit 72c2cf6 with an empty HOME, unchanged during the run (3 h 27 min). It built both levels to GDS, both whole sign-off runs gave SIGNOFF PASS with their record checks passed, every project check and fault run passed except the model-to-flat comparison (the same 4 pins, 26.1 ps), and the hand-off package was built (24 files). The tile came out identical to the working build. The engine did not: its placement differs in the orientation of one flop, which `optimize_mirroring` chooses differently in different process environments, and its sign-off slack is +46.0 ps at SS and +4.8 ps at FF against the working build's +30.2 and +4.6. A rebuild therefore repeats exactly only in the same environment, and each engine layout has to pass sign-off on its own. See *Clean-checkout make signoff* in runs/.
 
 The figures in the table come from the working build, on the layouts of commit b6c80f8, and from `runs/signoff.csv`. The later commits change the fault inputs of two checks, the hand-off list, the order of the own checks under `make -j`, the shared harness of the reset and latency simulations (which CI runs, with their fault runs) and documents.
 
