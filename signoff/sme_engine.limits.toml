@@ -80,3 +80,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_pass_cycles"
 max = 64
+
+# outline frozen with the RTL: die 759.9 x 199.3 um, two rows of eight tiles and the control column
+[[goal]]
+figure = "die_area_um2"
+max = 151420

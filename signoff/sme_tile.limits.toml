@@ -27,3 +27,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline frozen with the RTL: die 79.65 x 90.45 um at 50% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7205
