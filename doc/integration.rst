@@ -55,10 +55,9 @@ inputs that reach a clock gate's enable. The tile's shift mode models leave
 those checks out.
 
 A Liberty model cannot carry clock reconvergence pessimism removal inside the
-block, so a path that leaves a tile and returns into the same tile is timed
-pessimistically. At the engine, the scan turn-around at column 7 reads 26 ps
-less slack with the tile's models than in flat timing. Every other tile pin
-agrees with flat timing within 20 ps.
+block, so a path that leaves a tile and returns into the same tile would be timed
+pessimistically. The engine has no such path, because a turn-around flop of the
+engine sits between the scan output and scan input of each column 7 tile.
 
 
 Pins
@@ -171,8 +170,37 @@ Scan and modes
 ==============
 
 The engine has 11 scan chains (see the specification, Scan). Chains 0 to 9 shift
-on ``clk`` and chain 10 on ``pclk``, both at 100 MHz with ``scan_en`` high. Every
-chain inverts between cells, and your pattern tool reads this from the netlist.
+on ``clk`` and chain 10 on ``pclk``, both at 100 MHz with ``scan_en`` high.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Chain
+     - Clock
+     - Length
+     - Reads back
+   * - 0, 4
+     - ``clk``
+     - 6,489
+     - Inverted
+   * - 1 to 3, 5 to 7
+     - ``clk``
+     - 6,497
+     - Inverted
+   * - 8, 9
+     - ``clk``
+     - 1,877
+     - Inverted
+   * - 10
+     - ``pclk``
+     - 170
+     - True
+
+Every cell of a chain inverts, the turn-around flop at the east end of chains 0
+to 7 included, and your pattern tool reads this from the netlist. The turn-around
+flop is a plain flop without scan input, and it captures in the capture cycle
+like any other flop of the chain.
 In functional operation you hold ``scan_en`` at 0, and ``scan_out`` is then 0.
 The constraints come in two modes, ``func`` for functional operation and
 at-speed capture, and ``shift`` for scan shift.

@@ -384,35 +384,85 @@ both clocks run at 100 MHz.
 Scan
 ====
 
-Scan is full scan with separate chains for each clock, so no chain needs a lockup
-latch. Each tile has four eastbound chain segments (``scan_e_in`` to
+Scan is full scan with separate chains for each clock, so no chain crosses
+between clocks. Each tile has four eastbound chain segments (``scan_e_in`` to
 ``scan_e_out``) and four westbound ones (``scan_w_in`` to ``scan_w_out``). At the
-east end of each row, segment i of column 7's eastbound chain turns into segment i
-of its westbound chain. Each row thus gives four chains through all eight tiles,
-about 6,600 flip-flops each (estimate). The control column adds two ``clk`` chains
-and one ``pclk`` chain, which makes 11.
+east end of each row, segment i of column 7's eastbound chain passes through a
+turn-around flip-flop of the engine (``scan_turn_rR_i``) into segment i of its
+westbound chain. Each row thus gives four chains through all eight tiles. The
+control column adds two ``clk`` chains and one ``pclk`` chain, which makes 11.
 
 .. list-table:: Scan chains
    :header-rows: 1
-   :widths: 20 80
+   :widths: 12 58 15 15
 
    * - Chain
      - Path
-   * - 0 to 3
-     - Row 0, east through columns 0 to 7 and back west
-   * - 4 to 7
-     - Row 1, likewise
+     - Clock
+     - Length
+   * - 0
+     - Row 0, east through columns 0 to 7 on segment 0, ``scan_turn_r0_0``,
+       and back west
+     - ``clk``
+     - 6,489
+   * - 1 to 3
+     - Row 0, likewise on segments 1 to 3
+     - ``clk``
+     - 6,497
+   * - 4
+     - Row 1, likewise on segment 0
+     - ``clk``
+     - 6,489
+   * - 5 to 7
+     - Row 1, likewise on segments 1 to 3
+     - ``clk``
+     - 6,497
    * - 8, 9
-     - ``clk`` flip-flops of the control column
+     - Control column, north and south halves
+     - ``clk``
+     - 1,877
    * - 10
-     - ``pclk`` flip-flops of the control column
+     - Control column
+     - ``pclk``
+     - 170
+
+A tile segment holds 405 or 406 flip-flops. The lengths above are counted on the
+placed engine by the scan shift simulation, and every flip-flop counts once.
 
 ASAP7's scan flop (SDFH) has only a QN output, so every chain inverts between
-cells. The flow's stock scan insertion does not work on ASAP7, so the project's
-own script swaps in the scan flops and stitches the chains. In the RTL the tile's
-scan outputs are tied to 0 and its scan inputs are unread, and each control column
-chain passes from ``scan_in`` to ``scan_out`` with nothing between but the gate by
-``scan_en``.
+cells. The turn-around flop is a plain flop with a QN output (DFFHQN) and
+inverts as well. A chain of odd length, such as each of chains 0 to 9, therefore
+reads back inverted. The flow's stock scan insertion does not work on ASAP7, so
+the project's own script swaps in the scan flops and stitches the chains. In the
+RTL the tile's scan outputs are tied to 0 and its scan inputs are unread, and
+each control column chain passes from ``scan_in`` to ``scan_out`` with nothing
+between but the gate by ``scan_en``.
+
+Turn-around flops
+-----------------
+
+The turn-around flops were added after the RTL freeze, with the chain stitching.
+Before them, the hop from ``scan_e_out`` to ``scan_w_in`` of each column 7 tile
+was the only timing path that left a tile instance and came back into the same
+instance. Flat timing removes the clock path that the two ends share inside the
+tile from the derate, and the tile's Liberty view cannot, so the model-to-flat
+comparison read the view 26.1 ps pessimistic on these pins in both modes, over
+its 20 ps tolerance. An engine flop between the two pins ends every such path
+at a register outside the tile.
+
+A flop was chosen over a lock-up latch. The flop ends each path at its own edge
+in every mode and at any arrival. A latch that is transparent while the data
+arrives lets the timer carry the path through it back into the tile, and the
+problem is not clock skew between domains, which is what a lock-up latch is for.
+The cost is one shift cycle and one inversion more on chains 0 to 7.
+
+Each turn-around flop is placed in the east end beside its two column 7 pins and
+clocked from the column 7 tap through a branch of its own. That branch is padded
+to the mean latency of the column 7 tile registers, so hold into and out of the
+tile is met by the clock placement. Any remaining hold miss at FF is repaired
+with buffers in the later stages. In functional mode the flops capture the tile's
+scan outputs and drive only the tile's scan inputs, which the tile ignores while
+``scan_en`` is 0, so the functional comparison holds those inputs.
 
 
 Floorplan

@@ -46,7 +46,7 @@ $(eval $(call stage,$(ENGINE)/3_place.odb,$(ENGINE)/2_floorplan.odb $(ENGINE_TIL
 # trial clock tree on the placed engine
 cts-engine-trial: $(ENGINE)/cts_trial.rpt
 
-$(eval $(call stage,$(ENGINE)/cts_trial.rpt,$(ENGINE)/3_place.odb $(ENGINE_TILE_VIEWS) $(ENGINE_SCRIPTS) constraints/sme_engine_func.sdc flow/sme_engine/cts_trial.tcl flow/sme_engine/boxes.tcl,\
+$(eval $(call stage,$(ENGINE)/cts_trial.rpt,$(ENGINE)/3_place.odb $(ENGINE_TILE_VIEWS) $(ENGINE_SCRIPTS) constraints/sme_engine_func.sdc flow/sme_engine/cts_trial.tcl flow/sme_engine/clock_plan.tcl flow/sme_engine/boxes.tcl,\
 	$(ENGINE_ENV) $(ENGINE_OPENROAD) flow/sme_engine/cts_trial.tcl > $(ENGINE)/cts_trial.log 2>&1 || { tail -20 $(ENGINE)/cts_trial.log; exit 1; }))
 
 # Scripts and views of the stages after placement, which read both corners
@@ -58,7 +58,7 @@ ENGINE_CORNER_VIEWS := $(ENGINE_TILE_VIEWS) $(TILE_VIEWS)/sme_tile_ff.lib
 # clock tree with setup and hold repair at both corners
 cts-engine: $(ENGINE)/4_cts.odb
 
-$(eval $(call stage,$(ENGINE)/4_cts.odb,$(ENGINE)/3_place.odb $(ENGINE_CORNER_VIEWS) $(ENGINE_CORNER_SCRIPTS) constraints/sme_engine_func.sdc flow/sme_engine/cts.tcl flow/sme_engine/boxes.tcl,\
+$(eval $(call stage,$(ENGINE)/4_cts.odb,$(ENGINE)/3_place.odb $(ENGINE_CORNER_VIEWS) $(ENGINE_CORNER_SCRIPTS) constraints/sme_engine_func.sdc flow/sme_engine/cts.tcl flow/sme_engine/clock_plan.tcl flow/sme_engine/boxes.tcl,\
 	$(ENGINE_ENV) $(ENGINE_OPENROAD) flow/sme_engine/cts.tcl > $(ENGINE)/4_cts.log 2>&1 || { tail -20 $(ENGINE)/4_cts.log; exit 1; } && \
 	flow/common/log_gate.sh $(ENGINE)/4_cts.log))
 

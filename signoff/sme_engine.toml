@@ -25,12 +25,13 @@ lef = "build/sme_tile/sme_tile.lef"
 gds = "build/sme_tile/final.gds"
 lib = { slow = "build/sme_tile/sme_tile_ss.lib", typical = "build/sme_tile/sme_tile_tt.lib", fast = "build/sme_tile/sme_tile_ff.lib" }
 
-# scan flops are swapped in and stitched on the placed database
+# scan flops are swapped in, the control column chains stitched and the
+# turn-around flops put in on the placed database
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_tile_r0_c7/scan_w_in" = 0, "u_tile_r1_c7/scan_w_in" = 0 }
 ports = ["scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain flops and the control column chains are stitched after global placement"
+reason = "scan flops replace the plain flops and the control column chains are stitched after global placement; at the east end a flop (scan_turn_r*) now sits between scan_e_out and scan_w_in of each column 7 tile, since a path that leaves and re-enters one tile was timed 26 ps pessimistically through the tile's view (model-to-flat report), so those tile inputs are held in the comparison, where the tile's own sign-off shows its function does not read them while scan_en is low"
 
 # Chain heads in the functional mode, where scan_en is low and no flop takes
 # SI, given the stream inputs' budget on the chain's own clock

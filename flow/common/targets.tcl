@@ -803,13 +803,60 @@ if {$level eq "engine"} {
       }
     }
   }
+  set turn_flops {}
+  set column_flops {}
+  foreach flop [level_flops] {
+    if {[string match scan_turn_* [$flop getName]]} {
+      lappend turn_flops $flop
+    } else {
+      lappend column_flops $flop
+    }
+  }
   check "scan membership" {
-    set flops [level_flops]
+    set flops $column_flops
     lassign [membership $flops $chains] missing repeated
     if {[llength $missing] == 0 && [llength $repeated] == 0} {
       list 1 "every one of [llength $flops] control column flops is in exactly one of chains 8 to 10"
     } else {
       list 0 "[llength $missing] flops in no chain [some $missing], [llength $repeated] in several [some $repeated]"
+    }
+  }
+
+  # Turn-around flops east of column 7, each on clk between its two pins
+  check "scan turn-around flops" {
+    set clock_registers [lmap cell [all_registers -clock clk -cells] {[sta::sta_to_db_inst $cell] getName}]
+    set wrong {}
+    for {set row 0} {$row < 2} {incr row} {
+      set tile [$block findInst u_tile_r${row}_c7]
+      for {set segment 0} {$segment < $sizes(TILE_SEGMENTS)} {incr segment} {
+        set name scan_turn_r${row}_$segment
+        set flop [$block findInst $name]
+        if {$flop eq "NULL"} {
+          lappend wrong "$name missing"
+          continue
+        }
+        set ends [list [[$tile findITerm scan_e_out\[$segment\]] getBBox] [[$tile findITerm scan_w_in\[$segment\]] getBBox]]
+        set low [tcl::mathfunc::min {*}[lmap box $ends {$box yMin}]]
+        set high [tcl::mathfunc::max {*}[lmap box $ends {$box yMax}]]
+        set box [$flop getBBox]
+        set margin [expr {5 * $dbu}]
+        if {$name ni $clock_registers} {
+          lappend wrong "$name not on clk"
+        } elseif {[$box xMin] < [[$tile getBBox] xMax] || [$box xMax] > [[$block getCoreArea] xMax]} {
+          lappend wrong [format "%s at x %.3f um, not in the east end" $name [expr {[$box xMin] / double($dbu)}]]
+        } elseif {[$box yMax] < $low - $margin || [$box yMin] > $high + $margin} {
+          lappend wrong [format "%s at y %.3f um, more than 5 um off its pins" $name [expr {[$box yMin] / double($dbu)}]]
+        }
+      }
+    }
+    set expected [expr {2 * $sizes(TILE_SEGMENTS)}]
+    if {[llength $turn_flops] != $expected} {
+      lappend wrong "[llength $turn_flops] turn-around flops for $expected segments"
+    }
+    if {[llength $wrong] == 0} {
+      list 1 "$expected flops on clk, each in the east end beside its two column 7 pins"
+    } else {
+      list 0 "[llength $wrong] wrong [some $wrong]"
     }
   }
 
@@ -823,7 +870,8 @@ if {$level eq "engine"} {
         for {set column 0} {$column < 7} {incr column} {
           lappend hops [list u_tile_r${row}_c$column/scan_e_out\[$segment\] u_tile_r${row}_c[expr {$column + 1}]/scan_e_in\[$segment\]]
         }
-        lappend hops [list u_tile_r${row}_c7/scan_e_out\[$segment\] u_tile_r${row}_c7/scan_w_in\[$segment\]]
+        lappend hops [list u_tile_r${row}_c7/scan_e_out\[$segment\] scan_turn_r${row}_$segment/D]
+        lappend hops [list scan_turn_r${row}_$segment/QN u_tile_r${row}_c7/scan_w_in\[$segment\]]
         for {set column 7} {$column > 0} {incr column -1} {
           lappend hops [list u_tile_r${row}_c$column/scan_w_out\[$segment\] u_tile_r${row}_c[expr {$column - 1}]/scan_w_in\[$segment\]]
         }
@@ -847,7 +895,7 @@ if {$level eq "engine"} {
           }
         }
         if {[llength $wrong] == 0} {
-          list 1 "scan_in\[$chain\] through scan_e_in\[$segment\] of row $row, back by scan_w_in\[$segment\], to the scan_en gate of scan_out\[$chain\] ([llength $hops] hops)"
+          list 1 "scan_in\[$chain\] through scan_e_in\[$segment\] of row $row, scan_turn_r${row}_$segment and back by scan_w_in\[$segment\], to the scan_en gate of scan_out\[$chain\] ([llength $hops] hops)"
         } else {
           list 0 "[llength $wrong] hops wrong [some $wrong]"
         }

@@ -19,43 +19,14 @@ set control_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set control_root_buffer BUFx16f_ASAP7_75t_L
 set balance_buffer BUFx4_ASAP7_75t_L
 
-# Estimate clock wires as M6 at double width, half the resistance of a
-# plain M6 wire, as the spine is routed and as the trial tree measured it
-set rc_file [open $platform_dir/setRC.tcl]
-regexp {layer M6 -resistance (\S+) -capacitance (\S+)} [read $rc_file] -> m6_resistance m6_capacitance
-close $rc_file
-set_wire_rc -clock -resistance [expr {$m6_resistance / 2}] -capacitance $m6_capacitance
+# Clock wire estimate and tree plan
+source [file join [file dirname [info script]] clock_plan.tcl]
 
 # Spine on M6 at double width, and on M5 and M6 at double spacing
 # M5 keeps its default width, because the layer takes only rectangles, and
 # a double-width M5 wire that ends on a via stack left 144 RECTONLY
 # violations at the tree's buffers after detailed routing.
 create_ndr -name clock_spine -width {M6 0.064} -spacing {M5 0.048 M6 0.064}
-
-proc dbu {microns} {
-  global dbu
-  return [expr {round($microns * $dbu)}]
-}
-
-proc centre {box axis} {
-  if {$axis eq "x"} {
-    return [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
-  }
-  return [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
-}
-
-# Add a clock buffer at a point, driven by a net, and return its output net
-proc clock_buffer {name master x y input} {
-  global block
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  $inst setLocation [dbu $x] [dbu $y]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block ${name}_out]
-  $output setSigType CLOCK
-  [$inst findITerm Y] connect $output
-  return $output
-}
 
 # Swap the core clock gates for the strongest SLVT gate
 # The RVT gate of the wrapper is the slowest stage of each gated branch.
@@ -71,10 +42,11 @@ foreach iterm [$clock_net getITerms] {
 }
 puts "clock: $gates core clock gates swapped to [$gate_master getName]"
 
-# Split the clock sinks into tile pins by column, clock gates and ungated registers
+# Split the clock sinks into tile pins by column, clock gates, scan turn-around flops and ungated registers
 set clock_port [$block findBTerm clk]
 set tile_pins {}
 set gate_pins {}
+set turn_pins {}
 set register_pins {}
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
@@ -83,41 +55,19 @@ foreach iterm [$clock_net getITerms] {
     dict lappend tile_pins $column $iterm
   } elseif {[string match ICG* [[$inst getMaster] getName]]} {
     lappend gate_pins $iterm
+  } elseif {[string match scan_turn_* [$inst getName]]} {
+    lappend turn_pins $iterm
   } else {
     lappend register_pins $iterm
   }
 }
-foreach iterm [concat {*}[dict values $tile_pins] $gate_pins $register_pins] {
+foreach iterm [concat {*}[dict values $tile_pins] $gate_pins $turn_pins $register_pins] {
   $iterm disconnect
 }
 puts "clock: [llength $gate_pins] clock gates and [llength $register_pins] ungated registers in the control column"
 
-# Plan points: the clock pin, the middle channel, the taps and the control column
-set core [$block getCoreArea]
-set pin_x [centre [$clock_port getBBox] x]
-set north_tile_bottom [$core yMax]
-set south_tile_top [$core yMin]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    if {[string match *_r0_* [$inst getName]]} {
-      set north_tile_bottom [expr {min($north_tile_bottom, [[$inst getBBox] yMin])}]
-    } else {
-      set south_tile_top [expr {max($south_tile_top, [[$inst getBBox] yMax])}]
-    }
-  }
-}
-set middle_y [expr {($north_tile_bottom + $south_tile_top) / 2.0 / $dbu}]
-set top_y [expr {[$core yMax] / double($dbu) - 1.0}]
-set control_x [expr {([$core xMin] / double($dbu)) + 12.5}]
-set tap_x {}
-dict for {column pins} $tile_pins {
-  set sum 0
-  foreach iterm $pins {
-    set sum [expr {$sum + [centre [$iterm getBBox] x]}]
-  }
-  dict set tap_x $column [expr {$sum / [llength $pins]}]
-}
-set trunk_length [expr {$top_y - $middle_y}]
+set plan [plan_points $block $clock_port $tile_pins]
+dict with plan {}
 
 # Split the columns into a balanced tree along the middle channel. Each
 # node stands at the mean of its columns' taps, so mirrored branches have
@@ -128,15 +78,6 @@ set trunk_length [expr {$top_y - $middle_y}]
 set columns [lsort -integer [dict keys $tap_x]]
 set root_x [list_mean [dict values $tap_x]]
 set path_length [expr {$trunk_length + $pin_x - $root_x}]
-
-# Point at a distance along the trunk and west along the channel
-proc path_point {distance} {
-  global pin_x top_y middle_y trunk_length
-  if {$distance <= $trunk_length} {
-    return [list $pin_x [expr {$top_y - $distance}]]
-  }
-  return [list [expr {$pin_x - ($distance - $trunk_length)}] $middle_y]
-}
 
 # Place repeaters down the east end and west to the root of the tree
 set tree_nets {}
@@ -188,6 +129,24 @@ proc tree_node {name source x group} {
   }
 }
 tree_node clock_node $root_net $root_x $columns
+
+# Clock the scan turn-around flops from the column 7 tap
+# Their branch is padded later to the latency of the column 7 tile
+# registers, so that hold into and out of the tile is met by clock
+# placement rather than by buffers on the chain.
+set east_column [lindex $columns end]
+set east_tile_edge 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match *_c$east_column [$inst getName]]} {
+    set east_tile_edge [expr {max($east_tile_edge, [[$inst getBBox] xMax] / double($dbu))}]
+  }
+}
+set turn_net [clock_buffer clock_turn $balance_buffer [expr {$east_tile_edge + 3.0}] $middle_y \
+  [$block findNet clock_tap_c${east_column}_out]]
+foreach iterm $turn_pins {
+  $iterm connect $turn_net
+}
+puts "clock: [llength $turn_pins] scan turn-around flops on [$turn_net getName]"
 
 # Control column branch from the trunk, one stage ahead of the root. From
 # the root, the column's 128-register branches came 35 ps after the tile
@@ -243,6 +202,7 @@ foreach name $branch_nets {
   }
   dict set branch_registers $name $registers
 }
+dict set branch_registers [$turn_net getName] [lmap iterm $turn_pins {[$iterm getInst] getName}]
 
 # APB clock nets, the port net and the gated nets behind it
 set apb_nets [list [[[$block findBTerm pclk] getNet] getName]]
@@ -338,13 +298,19 @@ set tile_times [dict values [tile_pin_arrivals SS]]
 set internal [tile_internal_latency SS]
 set tile_mean [expr {[list_mean $tile_times] + ([dict get $internal min] + [dict get $internal max]) / 2}]
 set means [branch_means $branch_registers]
+set control_means [dict values [dict remove $means [$turn_net getName]]]
 puts [format "clock: control branches %.1f to %.1f ps before balancing, tile registers mean %.1f ps" \
-  [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] $tile_mean]
+  [tcl::mathfunc::min {*}$control_means] [tcl::mathfunc::max {*}$control_means] $tile_mean]
 report_engine_clock "tree"
 
 foreach net [lsort [dict keys $means]] {
   puts [format "clock: branch %s %d registers %.1f ps" $net [llength [dict get $branch_registers $net]] [dict get $means $net]]
 }
+
+# Target of the turn-around branch, the mean column 7 register latency
+set turn_target [expr {[column_arrival [tile_pin_arrivals SS] $east_column] + ([dict get $internal min] + [dict get $internal max]) / 2}]
+puts [format "clock: turn-around branch %.1f ps, column %d registers mean %.1f ps" \
+  [dict get $means [$turn_net getName]] $east_column $turn_target]
 
 # Pad each branch that lies more than 5 ps before the latest branch
 # Each pass adds a chain of buffers at the branch root, sized from the
@@ -354,7 +320,12 @@ foreach net [lsort [dict keys $means]] {
 # column within about 20 ps, which spares hold buffers on the scan chains
 # that cross branches. The column then lies about 20 ps after the tile
 # registers, within the block skew.
-set target [expr {max($tile_mean, [tcl::mathfunc::max {*}[dict values $means]])}]
+set targets {}
+set target [expr {max($tile_mean, [tcl::mathfunc::max {*}[dict values [dict remove $means [$turn_net getName]]]])}]
+dict for {net mean} $means {
+  dict set targets $net $target
+}
+dict set targets [$turn_net getName] $turn_target
 puts [format "clock: balance target %.1f ps" $target]
 set stage_delay 25.0
 set passes 4
@@ -362,8 +333,9 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   set rounding [expr {$pass == $passes ? 0.5 : 0.0}]
   set added {}
   dict for {net mean} $means {
-    set stages [expr {int(floor(($target - $mean) / $stage_delay + $rounding))}]
-    if {$target - $mean > 5.0 && $stages > 0} {
+    set missing [expr {[dict get $targets $net] - $mean}]
+    set stages [expr {int(floor($missing / $stage_delay + $rounding))}]
+    if {$missing > 5.0 && $stages > 0} {
       dict set added $net $stages
       for {set stage 0} {$stage < $stages} {incr stage} {
         insert_buffer -net $net -buffer_cell $balance_buffer -buffer_name clock_balance_p${pass}_[dict size $added]_$stage
@@ -389,8 +361,11 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   puts [format "clock: balance pass %d, %.1f ps a stage" $pass $stage_delay]
   set means $new_means
 }
+set control_means [dict values [dict remove $means [$turn_net getName]]]
 puts [format "clock: control branches %.1f to %.1f ps after balancing" \
-  [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]]]
+  [tcl::mathfunc::min {*}$control_means] [tcl::mathfunc::max {*}$control_means]]
+puts [format "clock: turn-around branch %.1f ps after balancing, target %.1f ps" \
+  [dict get $means [$turn_net getName]] $turn_target]
 report_engine_clock "balanced"
 
 # Repair slew and capacitance, the scan enable tree included

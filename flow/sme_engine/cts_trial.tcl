@@ -16,37 +16,11 @@ set pad_buffer BUFx2_ASAP7_75t_L
 # tile latency from clock pin to registers, midway in the tile's own budget
 set tile_latency 140.0
 
-# Estimate the spine as M6 at double width and spacing, half the resistance of a plain M6 wire.
-set rc_file [open $platform_dir/setRC.tcl]
-regexp {layer M6 -resistance (\S+) -capacitance (\S+)} [read $rc_file] -> m6_resistance m6_capacitance
-close $rc_file
-set_wire_rc -clock -resistance [expr {$m6_resistance / 2}] -capacitance $m6_capacitance
+# Clock wire estimate and tree plan
+source [file join [file dirname [info script]] clock_plan.tcl]
+
+# Spine on M5 and M6 at double width and spacing
 create_ndr -name clock_spine -width {M5 0.048 M6 0.064} -spacing {M5 0.048 M6 0.064}
-
-proc dbu {microns} {
-  global dbu
-  return [expr {round($microns * $dbu)}]
-}
-
-proc centre {box axis} {
-  if {$axis eq "x"} {
-    return [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
-  }
-  return [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
-}
-
-# Add a clock buffer at a point, driven by a net, and return its output net
-proc clock_buffer {name master x y input} {
-  global block
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  $inst setLocation [dbu $x] [dbu $y]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block ${name}_out]
-  $output setSigType CLOCK
-  [$inst findITerm Y] connect $output
-  return $output
-}
 
 # Latest or earliest rising clock arrival at a pin in ps
 proc arrival {pin_name side} {
@@ -89,44 +63,11 @@ foreach iterm [concat {*}[dict values $tile_pins] $control_pins] {
   $iterm disconnect
 }
 
-# Plan points: the clock pin, the middle channel, the taps and the control column
-set core [$block getCoreArea]
-set pin_x [centre [$clock_port getBBox] x]
-set north_tile_bottom [$core yMax]
-set south_tile_top [$core yMin]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    if {[string match *_r0_* [$inst getName]]} {
-      set north_tile_bottom [expr {min($north_tile_bottom, [[$inst getBBox] yMin])}]
-    } else {
-      set south_tile_top [expr {max($south_tile_top, [[$inst getBBox] yMax])}]
-    }
-  }
-}
-set middle_y [expr {($north_tile_bottom + $south_tile_top) / 2.0 / $dbu}]
-set top_y [expr {[$core yMax] / double($dbu) - 1.0}]
-set control_x [expr {([$core xMin] / double($dbu)) + 12.5}]
-set tap_x {}
-dict for {column pins} $tile_pins {
-  set sum 0
-  foreach iterm $pins {
-    set sum [expr {$sum + [centre [$iterm getBBox] x]}]
-  }
-  dict set tap_x $column [expr {$sum / [llength $pins]}]
-}
-set trunk_length [expr {$top_y - $middle_y}]
+set plan [plan_points $block $clock_port $tile_pins]
+dict with plan {}
 set path_length [expr {$trunk_length + $pin_x - $control_x}]
 puts [format "cts trial: trunk %.1f um, spine %.1f um to the control column, repeaters every %.0f um" \
   $trunk_length [expr {$pin_x - $control_x}] $spine_step]
-
-# Point at a distance along the trunk and the spine
-proc path_point {distance} {
-  global pin_x top_y middle_y trunk_length
-  if {$distance <= $trunk_length} {
-    return [list $pin_x [expr {$top_y - $distance}]]
-  }
-  return [list [expr {$pin_x - ($distance - $trunk_length)}] $middle_y]
-}
 
 # Place the repeaters down the east end and west along the middle channel
 set repeater_positions {}

@@ -106,6 +106,42 @@ stitch_chain $block 8 [scan::order [lindex $core_bands 0] north 5000]
 stitch_chain $block 9 [scan::order [lindex $core_bands 1] north 5000]
 stitch_chain $block 10 [scan::order [clock_flops pclk] north 5000]
 
+# Register each scan turn-around at the east end
+# Through a plain hop, the shift path leaves a column 7 tile and comes back
+# into it, so the tile's view derates its shared clock path twice (26 ps on
+# the model-to-flat report). An engine flop between the pins ends that path.
+set turn_master [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_L]
+set clock_net [[$block findBTerm clk] getNet]
+set turn_offset [expr {round(1.5 * [$block getDbUnitsPerMicron])}]
+set turns 0
+foreach row {0 1} {
+  set tile [$block findInst u_tile_r${row}_c7]
+  foreach into [$tile getITerms] {
+    if {![regexp {^scan_w_in\[(\d+)\]$} [[$into getMTerm] getName] -> segment]} {
+      continue
+    }
+    set from [$tile findITerm "scan_e_out\[$segment\]"]
+    set hop_net [$into getNet]
+    if {$hop_net eq "NULL" || $hop_net ne [$from getNet]} {
+      error "place: u_tile_r${row}_c7 scan_w_in\[$segment\] is not joined to its scan_e_out"
+    }
+
+    # Put the flop between the two pins and hand its output to scan_w_in
+    set flop [odb::dbInst_create $block $turn_master scan_turn_r${row}_$segment]
+    $into disconnect
+    [$flop findITerm D] connect $hop_net
+    set turn_net [odb::dbNet_create $block scan_turn_r${row}_${segment}_out]
+    [$flop findITerm QN] connect $turn_net
+    $into connect $turn_net
+    [$flop findITerm CLK] connect $clock_net
+    set y [expr {([[$from getBBox] yMin] + [[$from getBBox] yMax] + [[$into getBBox] yMin] + [[$into getBBox] yMax]) / 4}]
+    $flop setLocation [expr {[[$tile getBBox] xMax] + $turn_offset}] $y
+    $flop setPlacementStatus PLACED
+    incr turns
+  }
+}
+puts "place: $turns scan turn-around flops at the east end"
+
 # Stop on a scan flop left out of every chain
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] eq "NULL"} {
@@ -132,7 +168,6 @@ join_control_fence
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 check_placement -verbose
-optimize_mirroring
 
 # Report timing at the slow corner
 estimate_parasitics -placement

@@ -1,4 +1,4 @@
-# Engine database with a turned tile and a stray weight port
+# Engine database with a turned tile, a stray weight port and a stray turn-around flop
 
 read_db $::env(TARGETS_DATABASE)
 set block [ord::get_db_block]
@@ -37,6 +37,13 @@ odb::dbBox_create $bpin $layer $x0 $y0 [expr {$x0 + $width}] $y1
 $bpin setPlacementStatus PLACED
 puts "fault: moved $port to x [expr {($x0 + $width / 2.0) / $dbu}] um, west of u_tile_r1_c1"
 lappend faults $port
+
+# Move scan_turn_r0_2 into the channel west of column 7
+set flop [$block findInst scan_turn_r0_2]
+set x [expr {[[[$block findInst u_tile_r0_c7] getBBox] xMin] - round(6.0 * $dbu)}]
+$flop setLocation $x [[$flop getBBox] yMin]
+puts "fault: moved scan_turn_r0_2 to x [expr {$x / double($dbu)}] um, west of u_tile_r0_c7"
+lappend faults scan_turn_r0_2
 
 # Write the damaged copy and the names that the check must report
 write_db $::env(TARGETS_DAMAGED)

@@ -98,6 +98,7 @@ def engine_chains(directory, tile):
         flops = 0
         inverters = 0
         tiles = 0
+        turns = 0
         point = head
         while True:
             if point not in table:
@@ -105,6 +106,8 @@ def engine_chains(directory, tile):
             tail, more_flops, more_inverters = table[point]
             flops += more_flops
             inverters += more_inverters
+            if point.startswith("u_tile_"):
+                turns += more_flops
             tile_pin = re.match(r"(u_tile_r\d_c\d)/(scan_[ew])_in(\[\d\])$", tail)
             if tile_pin:
                 instance, side, bit = tile_pin.groups()
@@ -122,7 +125,14 @@ def engine_chains(directory, tile):
                 raise CheckError(f"chain {index} ends at a {master}, expected an AND gate with scan_en")
             inverters += gate_inverters
             break
-        chains.append((f"{head} through {tiles} tiles", flops, inverters))
+
+        # Each tile chain crosses its row twice and turns once at the east end
+        expected = (16, 1) if index < 8 else (0, 0)
+        if (tiles, turns) != expected:
+            raise CheckError(f"chain {index} passes {tiles} tile segments and {turns} turn-around flops, "
+                             f"expected {expected[0]} and {expected[1]}")
+        chains.append((f"{head} through {tiles} tile segments and {turns} turn-around flop"
+                       f"{'' if turns == 1 else 's'}", flops, inverters))
     return chains
 
 

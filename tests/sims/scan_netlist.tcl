@@ -13,8 +13,8 @@ write_verilog -remove_cells {TAPCELL*} $::env(SCAN_NETLIST)
 puts "scan: wrote $::env(SCAN_NETLIST)"
 
 # Next stop of a chain from a net: the flops whose SI it reaches, the scan
-# ends it reaches and the inverters on the way. Functional loads of a QN
-# net are left out.
+# turn-around flops whose D it reaches, the scan ends it reaches and the
+# inverters on the way. Functional loads of a QN net are left out.
 proc next_stop {net} {
   set flops {}
   set ends {}
@@ -34,7 +34,7 @@ proc next_stop {net} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       set pin [[$iterm getMTerm] getName]
-      if {$pin eq "SI"} {
+      if {$pin eq "SI" || ($pin eq "D" && [string match scan_turn_* [$inst getName]])} {
         lappend flops $inst
       } elseif {[[$inst getMaster] isBlock]} {
         if {[string match scan_* $pin]} {
@@ -82,9 +82,8 @@ proc drives_scan_out {inst} {
   return 0
 }
 
-# Walk one chain from an input port to the first end that is not a flop
-proc walk {block head} {
-  set net [[$block findBTerm $head] getNet]
+# Walk one chain from the net of its head to the first end that is not a flop
+proc walk {head net} {
   set flops 0
   set inverters 0
   set seen {}
@@ -119,7 +118,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 foreach head [lsort -dictionary $heads] {
-  lassign [walk $block $head] tail flops inverters
+  lassign [walk $head [[$block findBTerm $head] getNet]] tail flops inverters
   puts $table "$head $tail $flops $inverters"
 }
 foreach inst [$block getInsts] {
@@ -130,16 +129,10 @@ foreach inst [$block getInsts] {
     set pin [[$iterm getMTerm] getName]
     if {[regexp {^scan_(e|w)_out\[} $pin] && [$iterm getNet] ne "NULL"} {
       set head [$inst getName]/$pin
-      set net [$iterm getNet]
-      set flops 0
-      set inverters 0
 
-      # A chain leaves a tile through buffers to the next tile or to the end gate
-      lassign [next_stop $net] next ends inverters
-      if {[llength $next] != 0 || [llength $ends] != 1} {
-        error "scan: $head does not lead to one end"
-      }
-      puts $table "$head [lindex $ends 0] 0 $inverters"
+      # Follow a chain out of a tile to the next tile, the turn-around flop or the end gate
+      lassign [walk $head [$iterm getNet]] tail flops inverters
+      puts $table "$head $tail $flops $inverters"
     }
   }
 }
