@@ -14,6 +14,7 @@ include flow/stage.mk
 -include flow/targets.mk
 -include flow/sims.mk
 -include flow/flat.mk
+-include flow/interfaces.mk
 -include flow/handoff.mk
 
 .PHONY: help
@@ -68,14 +69,26 @@ ci:
 # Full sign-off of both levels from the built layouts, then the project's own checks
 .PHONY: signoff signoff-tile signoff-engine own-checks
 signoff:
-	$(MAKE) -k signoff-tile signoff-engine own-checks handoff
+	$(MAKE) -k signoff-tile signoff-engine own-checks; status=$$?; \
+	$(MAKE) -k after-signoff || status=1; \
+	exit $$status
+
+# Each level's sign-off is its release run, which holds the release bars
+# and allows nothing open. RECORD=--record writes the main figures to
+# runs/signoff.csv instead of comparing them.
+RECORD ?=
 
 signoff-tile: build/sme_tile/final.gds
-	signoff run signoff/sme_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/sme_tile
+	signoff run signoff/sme_tile.toml --release $(RECORD) -j $(SIGNOFF_JOBS) --out build/signoff/sme_tile
 
 # Sign-off times the engine at TT too, so it needs all three tile views
 signoff-engine: build/sme_engine/final.gds $(TILE_VIEW_FILES)
-	signoff run signoff/sme_engine.toml -j $(SIGNOFF_JOBS) --out build/signoff/sme_engine
+	signoff run signoff/sme_engine.toml --release $(RECORD) -j $(SIGNOFF_JOBS) --out build/signoff/sme_engine
+
+# Checks that compare with the sign-off reports, and the hand-off package
+.PHONY: after-signoff
+after-signoff:
+	$(MAKE) -j1 -k handoff report-interfaces report-interfaces-fault
 
 # Run the checks one after another, also under make -j: flat-timing and
 # check-model-flat each start a sub-make on the same flat sessions, which
