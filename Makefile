@@ -88,7 +88,7 @@ signoff-engine: build/sme_engine/final.gds $(TILE_VIEW_FILES)
 # Checks that compare with the sign-off reports, and the hand-off package
 .PHONY: after-signoff
 after-signoff:
-	$(MAKE) -j1 -k handoff report-interfaces report-interfaces-fault
+	$(MAKE) -j1 -k handoff check-handoff-sdc check-handoff-sdc-fault report-interfaces report-interfaces-fault
 
 # Run the checks one after another, also under make -j: flat-timing and
 # check-model-flat each start a sub-make on the same flat sessions, which
