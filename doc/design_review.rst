@@ -5,7 +5,9 @@ Design review
 The specification was reviewed by working concrete cases through it and
 recomputing its budgets. Each row below is a fault that was shown with a failing
 case. The specification now contains each fix, and the last column
-names the test or run that must show it.
+names the test or run that must show it. The scan turn-around flops that the
+engine gained after the RTL freeze were reviewed in the same way, and rows T1 to
+T6 hold those findings.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -183,3 +185,50 @@ names the test or run that must show it.
      - The interface states that such a pass, within 200 ns before ``rst_n``
        falls, may or may not be counted.
      - Bench run reset_min
+   * - T1
+     - One BUFx4 driving all eight turn-around flops, 17 to 85 um away, gave their
+       clock pins 84 to 105 ps of slew at TT against the 60 ps limit of
+       sign-off.
+     - Serious
+     - Each row's four flops have a BUFx8 of their own at their centre, fed by
+       one buffer from the input of the column 7 tap.
+     - Engine sign-off, clocks
+   * - T2
+     - Padding the turn-around branch up to the mean latency of the column 7
+       registers overshot by 11.6 ps at SS and cut hold out of the tile to
+       22.1 ps at FF, against about 55 ps without the pads.
+     - Minor
+     - The branch is padded only to the earliest column 7 tile register, inside
+       the tiles' latency range, and hold both ways is reported in the run
+       record.
+     - Interface timing report, flat timing
+   * - T3
+     - The scan shift simulation counted any flop on a hop that leaves a tile as
+       the turn-around, so a stray flop between columns 3 and 4 with the turn
+       flop missing would pass its count.
+     - Minor
+     - Only flops on the column 7 hop from ``scan_e_out`` to ``scan_w_in`` count,
+       and a flop on any other hop fails the run.
+     - Scan shift simulation
+   * - T4
+     - The case against a lock-up latch did not hold. The data reaches the latch
+       about 292 ps after the clock pin at SS, before a latch open on the low
+       phase opens at 500 ps, so a latch ends the path as well.
+     - Minor
+     - The trade-offs are restated in the specification (Scan, Turn-around
+       flops).
+     - Specification
+   * - T5
+     - The floorplan check's fault run moved no turn-around flop, so the new
+       check was never seen failing.
+     - Minor
+     - The fault case moves ``scan_turn_r0_2`` west of column 7 and expects the
+       check to name it.
+     - Floorplan and scan target fault run
+   * - T6
+     - The integration notes said the turn-around flop captures like any other
+       flop of the chain, though its D input is the chain and it observes no
+       logic.
+     - Minor
+     - The notes give what it captures and its place in each chain.
+     - Integration notes

@@ -199,8 +199,10 @@ on ``clk`` and chain 10 on ``pclk``, both at 100 MHz with ``scan_en`` high.
 
 Every cell of a chain inverts, the turn-around flop at the east end of chains 0
 to 7 included, and your pattern tool reads this from the netlist. The turn-around
-flop is a plain flop without scan input, and it captures in the capture cycle
-like any other flop of the chain.
+flop is a plain flop without a scan multiplexer, which your pattern tool traces as
+a chain cell. It is cell 3,241 of chains 0 and 4 and cell 3,249 of the other tile
+chains. Its D input is the chain itself, so in the capture cycle it loads the
+inverted value of the cell before it and observes no logic.
 In functional operation you hold ``scan_en`` at 0, and ``scan_out`` is then 0.
 The constraints come in two modes, ``func`` for functional operation and
 at-speed capture, and ``shift`` for scan shift.

@@ -450,19 +450,27 @@ comparison read the view 26.1 ps pessimistic on these pins in both modes, over
 its 20 ps tolerance. An engine flop between the two pins ends every such path
 at a register outside the tile.
 
-A flop was chosen over a lock-up latch. The flop ends each path at its own edge
-in every mode and at any arrival. A latch that is transparent while the data
-arrives lets the timer carry the path through it back into the tile, and the
-problem is not clock skew between domains, which is what a lock-up latch is for.
-The cost is one shift cycle and one inversion more on chains 0 to 7.
+A flop was chosen over a lock-up latch. A latch open while the clock is low
+would also end these paths, since the data arrives well before the latch opens,
+and it would keep the chain lengths and polarity and give half a cycle of hold
+margin into the tile. The flop keeps every sequential cell of both levels an
+edge-triggered flop, so the structure, equivalence and timing checks and the
+pattern tools see no latch, and its hold at FF is met by its clock placement
+alone. The cost is one shift cycle and one inversion more on chains 0 to 7.
 
-Each turn-around flop is placed in the east end beside its two column 7 pins and
-clocked from the column 7 tap through a branch of its own. That branch is padded
-to the mean latency of the column 7 tile registers, so hold into and out of the
-tile is met by the clock placement. Any remaining hold miss at FF is repaired
-with buffers in the later stages. In functional mode the flops capture the tile's
-scan outputs and drive only the tile's scan inputs, which the tile ignores while
-``scan_en`` is 0, so the functional comparison holds those inputs.
+Each turn-around flop is placed in the east end beside its two column 7 pins.
+The flops take their clock from the input of the column 7 tap through a branch
+of their own, a buffer in the east end and one buffer for each row's four flops,
+so the tile clock pins stay balanced and the clock slew stays low. The clock
+tree pads that branch to the latency of the earliest column 7 tile register at
+SS. The flops then lie within the tiles' latency range, which keeps them out of
+the block skew, and take the clock ahead of most tile registers, where the
+tile's port paths leave hold margin both into and out of the tile. The figures
+of each build are in its run record.
+
+In functional mode the flops capture the tile's scan outputs and drive only the
+tile's scan inputs, which the tile ignores while ``scan_en`` is 0, so the
+functional comparison holds those inputs.
 
 
 Floorplan

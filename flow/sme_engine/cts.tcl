@@ -18,6 +18,7 @@ set pad_buffer BUFx2_ASAP7_75t_L
 set control_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set control_root_buffer BUFx16f_ASAP7_75t_L
 set balance_buffer BUFx4_ASAP7_75t_L
+set turn_buffer BUFx8_ASAP7_75t_L
 
 # Clock wire estimate and tree plan
 source [file join [file dirname [info script]] clock_plan.tcl]
@@ -130,10 +131,10 @@ proc tree_node {name source x group} {
 }
 tree_node clock_node $root_net $root_x $columns
 
-# Clock the scan turn-around flops from the column 7 tap
-# Their branch is padded later to the latency of the column 7 tile
-# registers, so that hold into and out of the tile is met by clock
-# placement rather than by buffers on the chain.
+# Clock the scan turn-around flops from the input of the column 7 tap
+# A branch of their own keeps the tap's load, and so the tile clock pins,
+# as balanced as before. A buffer in the east end feeds one buffer for
+# each row's four flops, which keeps their clock slew low.
 set east_column [lindex $columns end]
 set east_tile_edge 0
 foreach inst [$block getInsts] {
@@ -141,12 +142,23 @@ foreach inst [$block getInsts] {
     set east_tile_edge [expr {max($east_tile_edge, [[$inst getBBox] xMax] / double($dbu))}]
   }
 }
-set turn_net [clock_buffer clock_turn $balance_buffer [expr {$east_tile_edge + 3.0}] $middle_y \
-  [$block findNet clock_tap_c${east_column}_out]]
+set turn_rows {}
 foreach iterm $turn_pins {
-  $iterm connect $turn_net
+  regexp {^scan_turn_r(\d+)_} [[$iterm getInst] getName] -> row
+  dict lappend turn_rows $row $iterm
 }
-puts "clock: [llength $turn_pins] scan turn-around flops on [$turn_net getName]"
+set turn_source [[[$block findInst clock_tap_c$east_column] findITerm A] getNet]
+set turn_net [clock_buffer clock_turn $balance_buffer [expr {$east_tile_edge + 3.0}] $middle_y $turn_source]
+set turn_registers {}
+dict for {row pins} $turn_rows {
+  set y [list_mean [lmap iterm $pins {centre [[$iterm getInst] getBBox] y}]]
+  set row_net [clock_buffer clock_turn_r$row $turn_buffer [expr {$east_tile_edge + 3.0}] $y $turn_net]
+  foreach iterm $pins {
+    $iterm connect $row_net
+    lappend turn_registers [[$iterm getInst] getName]
+  }
+  puts "clock: [llength $pins] scan turn-around flops of row $row on [$row_net getName]"
+}
 
 # Control column branch from the trunk, one stage ahead of the root. From
 # the root, the column's 128-register branches came 35 ps after the tile
@@ -202,7 +214,7 @@ foreach name $branch_nets {
   }
   dict set branch_registers $name $registers
 }
-dict set branch_registers [$turn_net getName] [lmap iterm $turn_pins {[$iterm getInst] getName}]
+dict set branch_registers [$turn_net getName] $turn_registers
 
 # APB clock nets, the port net and the gated nets behind it
 set apb_nets [list [[[$block findBTerm pclk] getNet] getName]]
@@ -307,10 +319,12 @@ foreach net [lsort [dict keys $means]] {
   puts [format "clock: branch %s %d registers %.1f ps" $net [llength [dict get $branch_registers $net]] [dict get $means $net]]
 }
 
-# Target of the turn-around branch, the mean column 7 register latency
-set turn_target [expr {[column_arrival [tile_pin_arrivals SS] $east_column] + ([dict get $internal min] + [dict get $internal max]) / 2}]
-puts [format "clock: turn-around branch %.1f ps, column %d registers mean %.1f ps" \
-  [dict get $means [$turn_net getName]] $east_column $turn_target]
+# Target of the turn-around branch, the earliest column 7 tile register
+# The flops then sit within the tiles' own latency range, which keeps them
+# out of the block skew, and ahead of most tile registers, which leaves hold
+# margin both into and out of the tile.
+set turn_target [expr {[column_arrival [tile_pin_arrivals SS] $east_column] + [dict get $internal min]}]
+puts [format "clock: turn-around branch %.1f ps, target %.1f ps" [dict get $means [$turn_net getName]] $turn_target]
 
 # Pad each branch that lies more than 5 ps before the latest branch
 # Each pass adds a chain of buffers at the branch root, sized from the
@@ -320,8 +334,9 @@ puts [format "clock: turn-around branch %.1f ps, column %d registers mean %.1f p
 # column within about 20 ps, which spares hold buffers on the scan chains
 # that cross branches. The column then lies about 20 ps after the tile
 # registers, within the block skew.
+set control_means [dict values [dict remove $means [$turn_net getName]]]
+set target [expr {max($tile_mean, [tcl::mathfunc::max {*}$control_means])}]
 set targets {}
-set target [expr {max($tile_mean, [tcl::mathfunc::max {*}[dict values [dict remove $means [$turn_net getName]]]])}]
 dict for {net mean} $means {
   dict set targets $net $target
 }
@@ -364,8 +379,17 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
 set control_means [dict values [dict remove $means [$turn_net getName]]]
 puts [format "clock: control branches %.1f to %.1f ps after balancing" \
   [tcl::mathfunc::min {*}$control_means] [tcl::mathfunc::max {*}$control_means]]
-puts [format "clock: turn-around branch %.1f ps after balancing, target %.1f ps" \
-  [dict get $means [$turn_net getName]] $turn_target]
+
+# Report the turn-around flops' clock against the column 7 tile registers
+foreach corner {SS FF} {
+  set latency [register_latencies clk $corner]
+  set turn_times [lmap name $turn_registers {dict get $latency $name}]
+  set internal [tile_internal_latency $corner]
+  set column_pin [column_arrival [tile_pin_arrivals $corner] $east_column]
+  puts [format "clock: %s turn-around flops %.1f to %.1f ps, column %d tile registers %.1f to %.1f ps" $corner \
+    [tcl::mathfunc::min {*}$turn_times] [tcl::mathfunc::max {*}$turn_times] $east_column \
+    [expr {$column_pin + [dict get $internal min]}] [expr {$column_pin + [dict get $internal max]}]]
+}
 report_engine_clock "balanced"
 
 # Repair slew and capacitance, the scan enable tree included

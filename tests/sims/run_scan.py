@@ -106,7 +106,10 @@ def engine_chains(directory, tile):
             tail, more_flops, more_inverters = table[point]
             flops += more_flops
             inverters += more_inverters
-            if point.startswith("u_tile_"):
+            if more_flops and point.startswith("u_tile_"):
+                turn_hop = re.match(r"(u_tile_r\d_c7)/scan_e_out(\[\d\])$", point)
+                if not turn_hop or tail != f"{turn_hop.group(1)}/scan_w_in{turn_hop.group(2)}":
+                    raise CheckError(f"chain {index} has {more_flops} flops between {point} and {tail}")
                 turns += more_flops
             tile_pin = re.match(r"(u_tile_r\d_c\d)/(scan_[ew])_in(\[\d\])$", tail)
             if tile_pin:
