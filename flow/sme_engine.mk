@@ -111,8 +111,8 @@ $(ENGINE)/final.spef: $(ENGINE)/final.odb ;
 # GDS from the final DEF, with the tile layout once the tile build has written it
 gds-engine: $(ENGINE)/final.gds
 
-$(eval $(call stage,$(ENGINE)/final.gds,$(ENGINE)/final.odb $(TILE_VIEWS)/sme_tile.lef $(wildcard $(TILE_VIEWS)/final.gds) flow/sme_engine/gds.sh,\
-	flow/sme_engine/gds.sh > $(ENGINE)/gds.log 2>&1 || { tail -20 $(ENGINE)/gds.log; exit 1; }))
+$(eval $(call stage,$(ENGINE)/final.gds,$(ENGINE)/final.odb $(TILE_VIEWS)/sme_tile.lef $(wildcard $(TILE_VIEWS)/final.gds) flow/common/gds.sh,\
+	flow/common/gds.sh sme_engine $(ENGINE) 8 sme_tile $(TILE_VIEWS) > $(ENGINE)/gds.log 2>&1 || { tail -20 $(ENGINE)/gds.log; exit 1; }))
 
 # Timing in scan shift of each stage after placement
 ENGINE_SHIFT_REPORTS := $(ENGINE)/4_cts_shift.rpt $(ENGINE)/5_1_grt_shift.rpt $(ENGINE)/final_shift.rpt

@@ -42,7 +42,7 @@ $(eval $(call stage,$(TILE)/3_place.odb,flow/sme_tile/place.tcl flow/common/scan
 # trial clock tree with hold repair
 cts-tile-trial: $(TILE)/4_cts_trial.odb
 
-$(eval $(call stage,$(TILE)/4_cts_trial.odb,flow/sme_tile/cts_trial.tcl $(TILE_COMMON) $(TILE)/3_place.odb,\
+$(eval $(call stage,$(TILE)/4_cts_trial.odb,flow/sme_tile/cts_trial.tcl flow/sme_tile/cts_common.tcl flow/common/scan.tcl $(TILE_COMMON) $(TILE)/3_place.odb,\
 	$(TILE_OPENROAD) -log $(TILE)/4_cts_trial.log flow/sme_tile/cts_trial.tcl > /dev/null))
 
 # Abstract and timing views for the engine, from the final database with
@@ -75,7 +75,7 @@ TILE_ROUTE_OPENROAD := openroad -no_init -threads $(TILE_ROUTE_THREADS) -exit
 # clock tree with setup and hold repair at both corners
 cts-tile: $(TILE)/4_cts.odb
 
-$(eval $(call stage,$(TILE)/4_cts.odb,flow/sme_tile/cts.tcl flow/common/scan.tcl flow/common/checks.tcl $(TILE_COMMON) $(TILE)/3_place.odb,\
+$(eval $(call stage,$(TILE)/4_cts.odb,flow/sme_tile/cts.tcl flow/sme_tile/cts_common.tcl flow/common/scan.tcl flow/common/checks.tcl $(TILE_COMMON) $(TILE)/3_place.odb,\
 	$(TILE_ROUTE_OPENROAD) -log $(TILE)/4_cts.log flow/sme_tile/cts.tcl > /dev/null && \
 	flow/common/log_gate.sh $(TILE)/4_cts.log))
 
@@ -116,5 +116,5 @@ $(TILE)/final.spef: $(TILE)/final.odb ;
 # GDS from the final DEF
 gds-tile: $(TILE)/final.gds
 
-$(eval $(call stage,$(TILE)/final.gds,flow/sme_tile/gds.sh $(TILE)/final.odb,\
-	flow/sme_tile/gds.sh > $(TILE)/gds.log 2>&1))
+$(eval $(call stage,$(TILE)/final.gds,flow/common/gds.sh $(TILE)/final.odb,\
+	flow/common/gds.sh sme_tile $(TILE) 5 > $(TILE)/gds.log 2>&1))

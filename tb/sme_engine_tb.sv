@@ -13,14 +13,6 @@ module sme_engine_tb;
   localparam int DONE_SLOTS = 4096;
   localparam int GOLDEN_WINDOWS = 4096;
 
-  // register offsets
-  localparam logic [11:0] REG_CTRL = 12'h000;
-  localparam logic [11:0] REG_PASS_LEN = 12'h004;
-  localparam logic [11:0] REG_RQ_SCALE = 12'h008;
-  localparam logic [11:0] REG_RQ_SHIFT = 12'h00C;
-  localparam logic [11:0] REG_STATUS = 12'h010;
-  localparam logic [11:0] REG_PASS_COUNT = 12'h014;
-
   // data patterns
   localparam int DATA_UNIFORM = 0;
   localparam int DATA_SMALL = 1;
@@ -86,6 +78,8 @@ module sme_engine_tb;
     .scan_in   (scan_in),
     .scan_out  (scan_out)
   );
+
+  `include "apb_driver.svh"
 
   // loop bounds held in variables so that the model loops stay rolled
   int tile_count;
@@ -833,38 +827,21 @@ module sme_engine_tb;
   task automatic serve_request();
     int waits;
     if (request_at_edge) begin
-      @(posedge pclk);
-      #1.0;
+      apb_edge();
     end
-    psel = 1'b1;
-    penable = 1'b0;
-    pwrite = request_write;
-    paddr = request_address;
-    pwdata = request_write ? request_data : 32'(test_random());
+    apb_setup(request_write, request_address, request_write ? request_data : 32'(test_random()));
     apb_start_time = $realtime;
     if (request_at_edge && presetn && !apb_reset_sure && pready !== 1'b0) begin
       fail("pready high in the setup cycle");
     end
-    @(posedge pclk);
-    #1.0;
-    penable = 1'b1;
-    waits = 0;
-    while (pready !== 1'b1) begin
-      @(posedge pclk);
-      #1.0;
-      waits = waits + 1;
-      if (waits > 100) begin
-        stop_run($sformatf("APB access to %h never completed", request_address));
-      end
+    apb_access(response_data, response_error, waits);
+    if (waits > APB_WAIT_LIMIT) begin
+      stop_run($sformatf("APB access to %h never completed", request_address));
     end
-    response_data = prdata;
-    response_error = pslverr;
-    @(posedge pclk);
     apb_done_time = $realtime;
-    #1.0;
-    psel = 1'b0;
-    penable = 1'b0;
-    pwrite = 1'b0;
+    apb_release();
+
+    // Randomize the idle address and data
     paddr = 12'(test_random());
     pwdata = 32'(test_random());
 

@@ -1,7 +1,6 @@
 # sme_tile clock tree and timing repair
 
-source flow/common/platform.tcl
-source flow/common/scan.tcl
+source flow/sme_tile/cts_common.tcl
 source flow/common/checks.tcl
 
 # The FF Liberty gives a few RVT cells arcs that the SS Liberty lacks. The
@@ -9,13 +8,7 @@ source flow/common/checks.tcl
 # constraints that match nothing.
 suppress_message STA 1111
 
-read_platform_lefs
-read_corner_libraries {SS FF}
-read_db build/sme_tile/3_place.odb
-read_sdc constraints/sme_tile_flow.sdc
-set_platform_rc
-set_platform_dont_use
-set block [ord::get_db_block]
+set block [read_placed_tile]
 
 # Swap the clock gates for the strongest SLVT gate. The RVT gates from the
 # RTL wrapper added 30 ps of latency at the slow corner, and the 50 gates
@@ -246,12 +239,12 @@ clock_tree_synthesis -clk_nets [join $branch_db_nets] \
   -sink_clustering_enable
 detailed_placement
 
+# Read the constraints again with the tree built
+read_constraints_with_tree
+report_register_latency clk
+
 # Pad early branches. The tree builder balances no branch against
 # another when the nets are listed.
-set ::clock_tree_built 1
-read_sdc constraints/sme_tile_flow.sdc
-estimate_parasitics -placement
-report_register_latency clk
 balance_clock_branches $branch_registers SS BUFx12f_ASAP7_75t_SL 12
 set_dont_use $clock_buffers
 detailed_placement
@@ -323,19 +316,10 @@ estimate_parasitics -placement
 # margin leaves room for the few ps that flat timing reads worse inside a
 # tile than the tile reads alone.
 repair_design
-repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin 10
-repair_timing -setup -skip_last_gasp
-global_connect
-detailed_placement
-check_placement -verbose
+repair_tile_timing 10
 
 # Trace every chain through the hold buffers
-foreach segment {0 1 2 3} {
-  foreach {head tail} [list scan_e_in\[$segment\] scan_e_out\[$segment\] scan_w_in\[$segment\] scan_w_out\[$segment\]] {
-    puts "scan: $head to $tail, [scan::trace $block $head $tail] flops"
-  }
-}
+trace_scan_chains $block
 
 # reports
 estimate_parasitics -placement

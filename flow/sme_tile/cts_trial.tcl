@@ -1,15 +1,8 @@
 # sme_tile trial clock tree and hold repair
 
-source flow/common/platform.tcl
-source flow/common/scan.tcl
+source flow/sme_tile/cts_common.tcl
 
-read_platform_lefs
-read_corner_libraries {SS FF}
-read_db build/sme_tile/3_place.odb
-read_sdc constraints/sme_tile_flow.sdc
-set_platform_rc
-set_platform_dont_use
-set block [ord::get_db_block]
+set block [read_placed_tile]
 
 # Swap the clock gates for their LVT twins. The RVT gates from the RTL
 # wrapper put the registers behind them 30 ps later at the slow corner.
@@ -29,28 +22,16 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list $clock_buffers
 set_dont_use $clock_buffers
 detailed_placement
 
-# Read the constraints again with the tree built, so that port delays
-# count from the mean clock arrival at the registers
-set ::clock_tree_built 1
-read_sdc constraints/sme_tile_flow.sdc
-estimate_parasitics -placement
+# Read the constraints again with the tree built
+read_constraints_with_tree
 
 # Repair setup, then hold at both corners without margin. A hold margin of
 # 10 ps padded the window input branches that all lanes share, and cost the
 # lane copies 17 ps of setup.
-repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin 0
-repair_timing -setup -skip_last_gasp
-global_connect
-detailed_placement
-check_placement -verbose
+repair_tile_timing 0
 
 # Trace every chain through the hold buffers
-foreach segment {0 1 2 3} {
-  foreach {head tail} [list scan_e_in\[$segment\] scan_e_out\[$segment\] scan_w_in\[$segment\] scan_w_out\[$segment\]] {
-    puts "scan: $head to $tail, [scan::trace $block $head $tail] flops"
-  }
-}
+trace_scan_chains $block
 
 # reports
 estimate_parasitics -placement

@@ -4,13 +4,7 @@
 // module has declared `localparam string SIM`, the prefix of every line that
 // it prints. It declares the engine's ports and the engine, runs clk at 1 ns
 // and pclk at 10 ns (offset by 0.3 ns so that no edges meet), and gives the
-// register offsets, an error counter and the APB accesses.
-
-  // register offsets
-  localparam logic [11:0] REG_CTRL = 12'h000;
-  localparam logic [11:0] REG_PASS_LEN = 12'h004;
-  localparam logic [11:0] REG_RQ_SCALE = 12'h008;
-  localparam logic [11:0] REG_RQ_SHIFT = 12'h00C;
+// register map, an error counter and the APB accesses.
 
   // Printed errors stop here, the count goes on
   localparam int SHOWN_ERRORS = 20;
@@ -70,6 +64,8 @@
     .scan_out  (scan_out)
   );
 
+  `include "apb_driver.svh"
+
   int errors = 0;
 
   initial begin
@@ -109,39 +105,20 @@
     scan_in = '0;
   endtask
 
-  // APB transfer with one wait state expected; a transfer that never
-  // completes ends the run as a failure
+  // APB transfer from the next pclk edge. A transfer that never completes
+  // ends the run as a failure.
   task automatic apb_transfer(bit write, logic [11:0] address, logic [31:0] data,
                               output logic [31:0] value, output logic slave_error);
     int waits;
-    @(posedge pclk);
-    #1.0;
-    psel = 1'b1;
-    penable = 1'b0;
-    pwrite = write;
-    paddr = address;
-    pwdata = data;
-    @(posedge pclk);
-    #1.0;
-    penable = 1'b1;
-    waits = 0;
-    while (pready !== 1'b1) begin
-      @(posedge pclk);
-      #1.0;
-      waits++;
-      if (waits > 20) begin
-        $display("%s: APB access to %h never completed", SIM, address);
-        $display("%s: FAIL", SIM);
-        $finish(1);
-      end
+    apb_edge();
+    apb_setup(write, address, data);
+    apb_access(value, slave_error, waits);
+    if (waits > APB_WAIT_LIMIT) begin
+      $display("%s: APB access to %h never completed", SIM, address);
+      $display("%s: FAIL", SIM);
+      $finish(1);
     end
-    value = prdata;
-    slave_error = pslverr;
-    @(posedge pclk);
-    #1.0;
-    psel = 1'b0;
-    penable = 1'b0;
-    pwrite = 1'b0;
+    apb_release();
   endtask
 
   task automatic write_register(logic [11:0] address, logic [31:0] data);

@@ -80,7 +80,7 @@ fi
 
 # compile
 echo "$sim: compiling ${#files[@]} RTL files and the ICG cell model with iverilog -g2012"
-iverilog -g2012 -I tests/sims -o "$build/$sim.vvp" -s "${sim}_tb" "${files[@]}" "$cell_model" "tests/sims/${sim}_tb.sv" \
+iverilog -g2012 -I tests/sims -I tb -o "$build/$sim.vvp" -s "${sim}_tb" "${files[@]}" "$cell_model" "tests/sims/${sim}_tb.sv" \
   > "$build/compile.log" 2>&1 || { tail -n 20 "$build/compile.log"; fail "iverilog failed"; }
 
 # List what Icarus only partly supports in the RTL
