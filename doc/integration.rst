@@ -2,12 +2,19 @@
 Integration notes
 =================
 
-These notes are for you if you place Juneberry-SME in the chip. The engine is a
-hard block of 757.7 x 197.1 um of core (see the specification, Floorplan), with
-its window input, result output and APB on the west edge, the weight streams on
-the north and south edges, and the clock at the northeast corner, where the chip's
-clock spine ends. It contains 16 instances of one tile, which is itself a hard
-macro, and no memory macros.
+Juneberry-SME is a hard block (``sme_engine``) with a die of 759.9 x 199.3 um and
+a core of 757.7 x 197.1 um (see the specification, Floorplan). It contains 16
+instances of one tile (``sme_tile``), which is itself a hard macro, in two rows of
+eight, a control column on the west and no memory macros. The window input, the
+result output, APB, the resets and the scan ports are on the west edge. Each
+tile's weight stream enters on the north or south edge right above or below its
+tile, and the clock enters at the northeast corner, where your clock spine ends.
+
+The measured figures in these notes name the run that made them. Those that
+depend on the engine's layout come from the engine layout of commit b6c80f8,
+which was built before the eight scan turn-around flops were added. The header
+of each hand-off SDC gives the clock latency of the layout that it ships with,
+and that header is the value you match.
 
 
 Hand-off views
@@ -15,7 +22,7 @@ Hand-off views
 
 .. list-table:: Views
    :header-rows: 1
-   :widths: 22 22 56
+   :widths: 18 18 64
 
    * - View
      - Levels
@@ -25,108 +32,309 @@ Hand-off views
      - Final layout. The engine's GDS references the tile's.
    * - LEF
      - Tile, engine
-     - Abstract with pins, obstructions on M1 to M7 and the M8 and M9 power mesh
+     - Abstract with the signal pins, obstructions on M1 to M7 (tile M1 to M6)
+       and the supply pins on M8 and M9 (tile M6)
    * - Netlist
      - Tile, engine
      - Final Verilog netlist with scan stitched
    * - Liberty
      - Tile, engine
-     - Timing models at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V,
-       0 C), and shift mode models of the tile at SS and FF
+     - Functional models at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF
+       (0.77 V, 0 C), and shift mode models of the tile at SS and FF
    * - SPEF
      - Tile, engine
-     - Parasitics extracted from the final layout, one file for each corner
+     - Parasitics extracted from the final layout, one file that serves every
+       corner
    * - SDC
      - Tile, engine
-     - Constraints for each mode (``func`` and ``shift``)
+     - One file for each mode (``func`` and ``shift``) and corner, with the port
+       delays as plain numbers
    * - Pin order
-     - Engine
-     - Pin order on each edge, with layers, for the chip floorplan
+     - Tile, engine
+     - ``pin_order.cfg`` of the engine and ``pins.csv`` of the tile, with the edge
+       and layer of every pin
+   * - Manifest
+     - Package
+     - ``MANIFEST.txt`` with the commit, and the digest, source and build log of
+       every file
 
-The Makefile builds every view from a clean checkout.
-
-Each Liberty model holds the 5% OCV derate of the block's own paths in its
-setup and hold arcs, which are tables over the input transition up to 320 ps.
-Apply your derate to cell and net delays only (``set_timing_derate
--cell_delay`` and ``-net_delay``), so that it reaches the models' clock to
-output arcs and not their checks again. The functional models are written with
-``scan_en`` free and also serve the shift mode, where they are pessimistic on
-inputs that reach a clock gate's enable. The tile's shift mode models leave
-those checks out.
-
-A Liberty model cannot carry clock reconvergence pessimism removal inside the
-block, so a path that leaves a tile and returns into the same tile would be timed
-pessimistically. The engine has no such path, because a turn-around flop of the
-engine sits between the scan output and scan input of each column 7 tile.
+``make handoff`` builds the package from a clean checkout. ``make
+check-handoff-sdc`` then reads each SDC alone in OpenSTA with only the package's
+netlist, SPEF and Liberty, and compares its worst setup and hold slack with
+sign-off. On the working build at commit 13c3de0 all 12 files matched sign-off
+to within 0.01 ps. Read an SDC after the block's netlist and SPEF, with the ASAP7
+Liberty of its corner and, at the engine, the tile's functional Liberty of that
+corner.
 
 
-Pins
-====
+Pins and port budgets
+=====================
 
-.. list-table:: Engine pins
+.. list-table:: Engine ports
    :header-rows: 1
-   :widths: 28 26 10 36
+   :widths: 32 7 17 8 18 18
 
-   * - Pins
+   * - Ports
+     - Dir
      - Edge
      - Layer
      - Budget in ``func``
+     - Budget in ``shift``
    * - ``clk``
-     - North edge, east corner
+     - in
+     - North, at the east end
      - M5
-     - Clock
+     - Clock, 1.0 ns
+     - Clock, 10 ns
+   * - ``pclk``
+     - in
+     - West
+     - M4
+     - Clock, 10 ns
+     - Clock, 10 ns
    * - ``rst_n``, ``presetn``
+     - in
      - West
      - M4
      - Asynchronous
-   * - ``win_valid``, ``win_ready``, ``win_data``, ``win_issue``
+     - Asynchronous
+   * - ``win_valid``, ``win_data``, ``res_ready``
+     - in
      - West
      - M4
-     - 400 ps in and out
-   * - ``res_valid``, ``res_ready``, ``res_data``, ``res_last``
+     - 400 ps
+     - 4 ns
+   * - ``win_ready``, ``win_issue``, ``res_valid``, ``res_data``,
+       ``res_last``
+     - out
      - West
      - M4
-     - 400 ps in and out
-   * - ``wgt_valid[c]`` and its slice
+     - 400 ps
+     - 4 ns
+   * - ``wgt_valid[c]`` and slice c of ``wgt_data``, c = 0 to 7
+     - in
      - North, above tile (0, c)
      - M5
-     - 450 ps in
-   * - ``wgt_valid[8+c]`` and its slice
+     - 450 ps
+     - 4 ns
+   * - ``wgt_valid[8+c]`` and slice 8+c of ``wgt_data``
+     - in
      - South, below tile (1, c)
      - M5
-     - 450 ps in
-   * - ``pclk``, ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``,
-       ``prdata``, ``pready``, ``pslverr``
+     - 450 ps
+     - 4 ns
+   * - ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``
+     - in
      - West
      - M4
-     - 4 ns in and out
-   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 4 ns on ``pclk``
+     - 4 ns on ``pclk``
+   * - ``prdata``, ``pready``, ``pslverr``
+     - out
      - West
      - M4
-     - 4 ns in and out in ``shift``
+     - 4 ns on ``pclk``
+     - 4 ns on ``pclk``
+   * - ``scan_en``
+     - in
+     - West
+     - M4
+     - Held at 0
+     - Held at 1
+   * - ``scan_in[0]`` to ``scan_in[9]``
+     - in
+     - West
+     - M4
+     - 400 ps
+     - 4 ns
+   * - ``scan_in[10]``
+     - in
+     - West
+     - M4
+     - 4 ns on ``pclk``
+     - 4 ns on ``pclk``
+   * - ``scan_out[0]`` to ``scan_out[9]``
+     - out
+     - West
+     - M4
+     - None, held at 0
+     - 4 ns
+   * - ``scan_out[10]``
+     - out
+     - West
+     - M4
+     - None, held at 0
+     - 4 ns on ``pclk``
 
-The west edge carries about 260 pins. Each weight pin lies directly above or below
-the matching pin of its tile, so every weight bit is a straight vertical route.
-The engine uses M1 to M7 for signals and M8 and M9 for its power mesh, so the chip
-routes no signal over it.
+Budgets without a clock named are on ``clk``. A budget is the part of the cycle
+that your side of the path takes, counted from the clock edge at the engine's
+port registers (see Clock). An input budget of 400 ps means that your data must
+reach the engine's pin at most 400 ps after that edge. An output budget of 400 ps
+leaves you 400 ps from the pin to your register, its setup included. The
+minimum budgets are given in Hold at the boundary. The budgets assume a BUFx4
+driver at every input and a load of 10 fF on every output. In ``func`` no flop
+takes ``scan_in``, and its budget there only keeps hold repair off the chain
+heads.
+
+.. list-table:: West edge, north to south
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Group
+     - Ports in order
+     - Span from the south edge
+   * - APB
+     - ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``, ``paddr``,
+       ``pwdata``, ``prdata``, ``pready``, ``pslverr``
+     - 177.7 to 130.4 um
+   * - Window
+     - ``win_valid``, ``win_ready``, ``win_issue``, ``win_data``
+     - 127.5 to 52.7 um
+   * - Result
+     - ``res_valid``, ``res_ready``, ``res_last``, ``res_data``
+     - 49.8 to 39.4 um
+   * - Test
+     - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 36.5 to 23.3 um
+
+The west edge carries 257 pins at a pitch of 0.576 um, with 2.88 um between
+groups and each bus from bit 0. Each weight pin lies directly above or below the
+tile pin that it feeds, so every weight bit is a straight vertical route. The 337
+weight pins of tile column c span 26.2 + 91.584c to 105.7 + 91.584c um from the
+west edge. The positions are read from the engine abstract of the working build
+at commit 13c3de0, whose pins the flow places from ``pin_order.cfg``. The engine uses M1 to M7 for signals and M8 and M9 for
+its power straps, so you route no signal over it.
 
 
-Clock and port timing
-=====================
+Clock
+=====
 
-The clock enters at the northeast corner and is distributed by the engine's own
-balanced tree (see the specification, Clock tree). ``pclk`` enters on the west
-edge. The port budgets assume a BUFx4 driver at every input and a load of 10 fF on
-every output.
+``clk`` enters on the north edge on M5, 752.8 um from the west edge and 7.1 um
+from the northeast corner, over the 12 um channel at the east end. The engine's
+own balanced tree takes it to every register (see the specification, Clock
+tree). ``pclk`` is the northernmost west pin, on M4, 177.7 um from the south edge
+and 21.6 um below the northwest corner.
 
-Every port budget counts from the mean clock arrival at the engine's port
-registers, at every corner, not from the clock pin. The two differ by the
-engine's insertion delay. Your registers that drive or capture the engine's ports
-must therefore be clocked with a latency that matches that arrival. If they were
-clocked at the pin arrival instead, the weight inputs would need hold padding,
-and the window and result paths would lose the insertion delay from their setup.
-The engine's first clock tree sets this latency, and its sign-off run reports it
-for each corner. Use that report as the value to match.
+Every port budget counts from the clock arrival at the engine's port registers,
+not from the clock pin. The two differ by the engine's insertion delay. Your
+registers that drive or capture the engine's ports must therefore be clocked
+with that latency, counted from the same edge at the engine's clock pin. These
+are the activation buffer and the weight feeders on ``clk``, and the APB master
+on ``pclk``. If they were clocked at the pin arrival instead, the weight inputs
+would need hold padding, and the window and result paths would lose the
+insertion delay from their setup.
+
+.. list-table:: Clock latency of the engine's port registers (ps)
+   :header-rows: 1
+   :widths: 16 16 17 17 17
+
+   * - Clock
+     - Corner
+     - Early
+     - Late
+     - Mean
+   * - ``clk``
+     - SS
+     - 475.1
+     - 555.5
+     - 515.3
+   * - ``clk``
+     - TT
+     - 374.6
+     - 435.2
+     - 404.9
+   * - ``clk``
+     - FF
+     - 318.7
+     - 367.6
+     - 343.2
+   * - ``pclk``
+     - SS
+     - 111.2
+     - 134.2
+     - 122.7
+   * - ``pclk``
+     - TT
+     - 82.1
+     - 98.3
+     - 90.2
+   * - ``pclk``
+     - FF
+     - 65.9
+     - 77.9
+     - 71.9
+
+These figures come from the hand-off SDC headers of the working build at commit
+13c3de0, and are the same in both modes. Early and late are the derated arrival
+at a reference register, the port register nearest the mean arrival, and the
+mean is their average. Clock your registers at the mean of each corner. The
+engine's 450 ``clk`` port registers lie within 21.0 ps of that mean at SS
+(18.6 ps at TT, 17.6 ps at FF), and its 69 ``pclk`` port registers within
+7.9 ps, against the 50 ps limit of sign-off on ``clk`` (engine sign-off run in
+``runs/signoff.csv``).
+
+Match the latency at every corner, not only at SS. The engine's latency falls by
+a third from SS to FF, and a tree of yours that reaches it with cells in one
+place and with wire in another will drift apart between the corners (see the
+specification, Clock tree).
+
+The hand-off SDCs state this latency in their header, as a table of the early,
+late and mean arrival for each clock with the name of the reference register.
+Below the header every port delay is a plain number against the clock at the
+engine's pin. An input delay is the budget plus the late latency (``-max``) or
+the minimum budget plus the early latency (``-min``). An output delay is the
+budget less the late latency (``-max``) or the minimum budget less the early
+latency (``-min``). At SS in ``func``, for example, ``win_data`` has
+``-max 955.490`` (400 + 555.490) and ``-min 475.122``. The SDCs therefore time
+your launching and capturing registers as if they were the reference register. A
+register of yours that receives the clock later than that loses the difference
+from the setup of the engine's inputs and from the hold of its outputs. One that
+receives it earlier loses it from the hold of the inputs and the setup of the
+outputs.
+
+
+Hold at the boundary
+====================
+
+Every minimum budget at the engine is 0 ps. Your data at an input must not change
+before the clock edge reaches the engine's reference register at its early
+latency, and the engine's own hold repair covers everything after that. Your
+register's clock-to-output delay and the wire to the pin are your margin. At the
+outputs, the engine's data changes no earlier than the early latency, and the
+wire from the pin to your register must cover that register's hold time.
+
+The engine meets its budgets with these margins, which show how little hold is
+left at its inputs at FF.
+
+.. list-table:: Engine slack against the port budgets in ``func`` (ps)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Ports
+     - Setup at SS
+     - Hold at FF
+   * - Activation and result stream inputs
+     - 64.6
+     - 5.8
+   * - Activation and result stream outputs
+     - 224.0
+     - 46.6
+   * - Weight inputs, to the tile pins
+     - 207.0
+     - 6.0
+   * - APB inputs
+     - 5,523.2
+     - 6.5
+   * - APB outputs
+     - 5,668.0
+     - 53.5
+   * - Scan chain heads (``scan_in``)
+     - 30.2
+     - 5.5
+
+The table comes from ``make report-interfaces`` on the engine layout of commit
+b6c80f8. A register of yours that is clocked earlier than the early latency
+therefore needs hold delay of its own to make up the difference.
 
 
 What the chip provides
@@ -161,9 +369,131 @@ tiles. To sustain the full rate, ``res_ready`` must stay high.
 Resets
 ======
 
-``rst_n`` and ``presetn`` are asynchronous and active low. Each is synchronized
-inside the engine, so you need no synchronizer outside. Either can be asserted
-alone, and each must stay low for its minimum length (see Interface, Resets).
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are active
+low and asynchronous to every clock, so you can drive them from any source
+without timing them. The engine needs no synchronizer outside.
+
+.. list-table:: Reset timing
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - ``rst_n``
+     - ``presetn``
+   * - Minimum low time
+     - 50 ns
+     - 50 ns
+   * - Pin edge to the internal reset, falling and rising alike
+     - 2 or 3 ``clk`` edges
+     - 2 or 3 ``pclk`` edges
+   * - Pin edge to the reset of tile column c
+     - c+4 or c+5 ``clk`` edges
+     -
+   * - Path inside the engine
+     - At most 1 ns to the synchronizer, no hold check
+     - At most 1 ns to the synchronizer, no hold check
+
+Inside the engine each pin is sampled as data by a two-flop synchronizer in its
+own domain, and every register behind it has a synchronous reset or none.
+Assertion and release therefore both take effect 2 or 3 clock edges after the pin
+changes, and the domain's clock must run while its reset is low. The 50 ns minimum
+is 50 ``clk`` periods and 5 ``pclk`` periods at the functional rates. It covers
+the synchronizers, the 9 cycles that the core reset takes to reach column 7, and
+the return of both clock-crossing handshakes to idle (see the specification,
+Resets). A shorter pulse is not allowed.
+
+You can assert either reset alone or both, in any order and at any time, and
+release them in either order. No port accepts a transfer while the logic behind
+it is in reset. After a core reset the APB side sends the whole configuration
+again, and your activation source and weight feeders start the vector again.
+After both resets CTRL.enable is 0, and no pass starts until you write it. What
+each port does around each reset is given in Interface, Resets.
+
+
+Power
+=====
+
+The engine has a mesh of M8 and M9 straps over the whole block, which reaches
+each tile's M6 grid through M7 straps (0.544 um wide every 10.8 um). You connect
+VDD and VSS to the M9 straps.
+
+.. list-table:: Engine supply straps
+   :header-rows: 1
+   :widths: 10 16 12 18 12 12 20
+
+   * - Layer
+     - Direction
+     - Width
+     - Spacing, VSS to VDD
+     - Pitch
+     - Offset
+     - Straps
+   * - M8
+     - Horizontal
+     - 1.6 um
+     - 1.6 um
+     - 21.6 um
+     - 2.0 um
+     - 10 VSS, 9 VDD
+   * - M9
+     - Vertical
+     - 1.6 um
+     - 1.6 um
+     - 21.6 um
+     - 2.0 um
+     - 35 of each rail
+
+The offset counts from the core's lower left corner, 1.08 um inside the die. In
+the abstract's coordinates the first VSS strap of each layer spans 2.28 to
+3.88 um and the first VDD strap 5.48 to 7.08 um. Sign-off took the supply as
+ideal at each of the 35 M9 straps of a rail, so your grid must reach every one
+of them.
+
+The specification shares the 3% static IR-drop limit of each rail between the
+tile (1%) and the engine's top level (2%), because a tile cell sees the top
+level's drop at the tile's M6 grid plus the tile's own (see the specification,
+Other budgets). Each level is measured with ideal supplies at its own supply
+pins, so the drop of your grid down to the engine's M9 straps adds to both. The
+specification's shares use the whole 3%, and your grid may take only what the
+two levels leave below it.
+
+.. list-table:: Static IR drop and the share left for your grid
+   :header-rows: 1
+   :widths: 30 15 15 15 25
+
+   * - Level
+     - VDD
+     - VSS
+     - Limit
+     - Run
+   * - Tile
+     - 0.30%
+     - 0.31%
+     - 1%
+     - Tile sign-off run
+   * - Engine top level
+     - 1.08%
+     - 1.02%
+     - 2%
+     - Engine sign-off run
+   * - Both levels
+     - 1.38%
+     - 1.33%
+     - 3%
+     - Sum of the above
+   * - Left for your grid
+     - 1.62%
+     - 1.67%
+     -
+     - 3% less the sum
+
+Both sign-off runs are those in ``runs/signoff.csv``. The engine's worst points
+are in ``u_tile_r0_c6`` (VDD, 7.59 mV) and ``u_tile_r1_c3`` (VSS, 7.12 mV) at the
+0.7 V of the analysis. The sum adds the worst point of each level, although they
+lie in different places, so it bounds the total drop from above. Keep the static
+drop of your grid at the engine's M9 straps within 1.62% on VDD (11.3 mV) and
+1.67% on VSS (11.7 mV). The engine draws 228.0 mW at TT on the sustained
+workload (engine sign-off run in ``runs/signoff.csv``).
 
 
 Scan and modes
@@ -197,23 +527,182 @@ on ``clk`` and chain 10 on ``pclk``, both at 100 MHz with ``scan_en`` high.
      - 170
      - True
 
+The lengths are counted through every chain by the scan shift simulation
+(``make sim-scan``) on the placed engine. A full load of the longest chain takes
+6,497 shift cycles, or 65.0 us at 100 MHz. In ``shift`` the scan ports have 4 ns
+in and out on their chain's clock, counted from the latency in Clock.
+
 Every cell of a chain inverts, the turn-around flop at the east end of chains 0
 to 7 included, and your pattern tool reads this from the netlist. The turn-around
 flop is a plain flop without a scan multiplexer, which your pattern tool traces as
-a chain cell. It is cell 3,241 of chains 0 and 4 and cell 3,249 of the other tile
-chains. Its D input is the chain itself, so in the capture cycle it loads the
-inverted value of the cell before it and observes no logic.
+a chain cell. Counted from ``scan_in``, it is cell 3,241 of chains 0 and 4 and
+cell 3,249 of the other tile chains. Its D input is the chain itself, so in the
+capture cycle it loads the inverted value of the cell before it and observes no
+logic.
+
 In functional operation you hold ``scan_en`` at 0, and ``scan_out`` is then 0.
-The constraints come in two modes, ``func`` for functional operation and
-at-speed capture, and ``shift`` for scan shift.
+The constraints come in two modes, ``func`` for functional operation and at-speed
+capture, and ``shift`` for scan shift. ``scan_en`` is a static mode pin in both.
+``func`` holds it at 0 and ``shift`` at 1 by case analysis, so no path from it is
+timed, and no run reports the delay of its buffer tree. Change ``scan_en`` only
+while the clocks run at the shift rate or are stopped, never between at-speed
+capture pulses, and leave a whole 10 ns shift period before the next clock edge.
+The tile's flow builds the tile's part of the tree to that rate. In the
+``shift`` SDC the constant is held at the loads of the ``scan_en`` buffer tree,
+and the clock gates' SE pins are left free, because OpenSTA passes no rising edge
+through the kit's clock gate when its SE is held at 1.
 
 
-Power
-=====
+What the timing views model
+===========================
 
-The engine has an M8 and M9 mesh over the whole block, which reaches each tile's
-M6 grid through M7 straps. You connect VDD and VSS to the M9 mesh. The engine's
-static IR drop is at most 3% a rail inside the block, 1% in the tiles and 2% at
-the top level. The drop of the chip's own grid down to M9 is not part of that
-budget. The engine's power comes from its sign-off run on the sustained workload,
-and the figure stands in the README.
+.. list-table:: Liberty views
+   :header-rows: 1
+   :widths: 22 18 16 44
+
+   * - View
+     - Modes
+     - Corners
+     - Scope
+   * - Tile, functional
+     - ``func``, and ``shift`` if you do not use the shift views
+     - SS, TT, FF
+     - ``scan_en`` left free, so the clock gates' enable checks stay in
+   * - Tile, shift
+     - ``shift``
+     - SS, FF
+     - ``scan_en`` held at 1, clock gates held open as in flat timing
+   * - Engine
+     - ``func`` only
+     - SS, TT, FF
+     - ``scan_en`` held at 0. No shift view exists.
+
+Each view holds the 5% OCV derate of the block's own paths in its setup and hold
+arcs, which are tables over the input transition up to 320 ps. Apply your derate
+to cell and net delays only (``set_timing_derate -cell_delay`` and
+``-net_delay``), so that it reaches the views' clock-to-output arcs and not their
+checks again. The tile's functional views are pessimistic in ``shift`` on inputs
+that reach a clock gate's enable (34.5 ps on ``wgt_valid``, see the run record
+*Tile views with derated check tables*), and its shift views leave those checks
+out. Time the engine in ``shift`` with its netlist, SPEF and shift SDC.
+
+Each clock-to-output arc of a view carries one value, which serves the min and
+the max analysis alike. Hold across a tile boundary therefore reads optimistic
+with the tile's views. ``make check-model-flat`` times the engine once with the
+tile's views and once flat with both netlists, and compares the slack at every
+tile pin. On the final layouts of commit b6c80f8 it gave these differences, the
+view's slack less the flat slack over both modes on all 16 instances, so a
+positive figure means the view is optimistic.
+
+.. list-table:: Tile views against flat timing (ps)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Tile pins
+     - Setup at SS
+     - Hold at FF
+   * - Window hops (``win_*``)
+     - -2.8 to +1.3
+     - +1.0 to +9.8
+   * - Reset hop (``rst_in``, ``rst_out``)
+     - -2.7 to +1.3
+     - +1.4 to +15.0
+   * - Drain hops (``drain_*``)
+     - +0.8 to +4.5
+     - +5.8 to +8.4
+   * - Scan hops between tiles
+     - -2.6 to +4.5
+     - +0.9 to +15.7
+   * - Scan turn-around at column 7
+     - -26.1 to -4.3
+     - -8.5 to +6.1
+   * - Weight inputs (``wgt_*``)
+     - -2.9 to -2.5
+     - +1.5 to +1.7
+
+Inside the engine the tile's 50 ps hold margin on its hop inputs covers this
+(see The tile on its own). Where you time a path across a tile boundary with the
+tile's views, leave at least the optimism of that pin group as extra hold
+margin. The engine's views are written the same way, and no run has compared
+them with the engine's flat or sign-off timing. Where your hold margin at the
+engine's outputs is small, time that boundary with the engine's netlist and
+SPEF.
+
+A Liberty view cannot carry clock reconvergence pessimism removal inside the
+block, so a path that leaves a tile and returns into the same tile is timed
+pessimistically. On the layout of commit b6c80f8, the hop from ``scan_e_out`` to
+``scan_w_in`` of each column 7 tile was such a path, and the view read it 26.1 ps
+pessimistic. The engine now has no such path, because a turn-around flop of the
+engine (``scan_turn_r0_0`` to ``scan_turn_r1_3``, eight in all) sits between the
+scan output and scan input of each column 7 tile.
+
+
+The tile on its own
+===================
+
+You can place the tile without the engine, with its own views. Its pins are
+listed in the specification, Channels and pins, and in ``pins.csv``. ``clk`` and
+``scan_en`` are on its inner edge (south in R0) on M5, 39.8 and 37.8 um from its
+west edge. Its supply pins are 17 M6 straps of each rail, at a pitch of 5.4 um.
+
+.. list-table:: Clock latency of the tile's port registers (ps)
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Corner
+     - Early
+     - Late
+     - Mean
+   * - SS
+     - 146.9
+     - 175.9
+     - 161.4
+   * - TT
+     - 116.1
+     - 135.6
+     - 125.9
+   * - FF
+     - 98.3
+     - 116.6
+     - 107.5
+
+These figures come from the tile's hand-off SDC headers of the working build at
+commit 13c3de0, and the SDCs state them as at the engine.
+
+.. list-table:: Tile port budgets
+   :header-rows: 1
+   :widths: 46 8 16 15 15
+
+   * - Pins
+     - Dir
+     - Edge
+     - Budget in ``func``
+     - Budget in ``shift``
+   * - ``win_in_*``, ``rst_in``, ``drain_in_*``, ``scan_e_in``,
+       ``scan_w_in``
+     - in
+     - West, east
+     - 650 ps, minimum -50 ps
+     - 4 ns, minimum -50 ps
+   * - ``win_out_*``, ``rst_out``, ``drain_out_*``, ``scan_e_out``,
+       ``scan_w_out``
+     - out
+     - East, west
+     - 650 ps
+     - 4 ns
+   * - ``wgt_valid``, ``wgt_data``
+     - in
+     - Outer
+     - 500 ps
+     - 4 ns
+   * - ``scan_en``
+     - in
+     - Inner
+     - Held at 0
+     - Held at 1
+
+The minimum of -50 ps lets a neighbour's data change up to 50 ps before the
+tile's early latency, which covers the clock padding that neighbouring columns
+do not share (see the specification, Tile boundary budgets). Every other minimum
+budget is 0 ps. The tile's static IR drop is in Power, measured with ideal
+supplies on its M6 straps.
