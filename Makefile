@@ -73,17 +73,16 @@ signoff:
 	$(MAKE) -k after-signoff || status=1; \
 	exit $$status
 
-# Each level's sign-off is its release run, which holds the release bars
-# and allows nothing open. RECORD=--record writes the main figures to
-# runs/signoff.csv instead of comparing them.
-RECORD ?=
-
+# Each level's sign-off is its release run, which holds the release bars,
+# allows nothing open and compares the main figures with runs/signoff.csv.
+# A change that moves them is recorded first in a run of its own
+# (signoff run signoff/NAME.toml --record).
 signoff-tile: build/sme_tile/final.gds
-	signoff run signoff/sme_tile.toml --release $(RECORD) -j $(SIGNOFF_JOBS) --out build/signoff/sme_tile
+	signoff run signoff/sme_tile.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/sme_tile
 
 # Sign-off times the engine at TT too, so it needs all three tile views
 signoff-engine: build/sme_engine/final.gds $(TILE_VIEW_FILES)
-	signoff run signoff/sme_engine.toml --release $(RECORD) -j $(SIGNOFF_JOBS) --out build/signoff/sme_engine
+	signoff run signoff/sme_engine.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/sme_engine
 
 # Checks that compare with the sign-off reports, and the hand-off package
 .PHONY: after-signoff
