@@ -10,11 +10,8 @@ result output, APB, the resets and the scan ports are on the west edge. Each
 tile's weight stream enters on the north or south edge right above or below its
 tile, and the clock enters at the northeast corner, where your clock spine ends.
 
-The measured figures in these notes name the run that made them. Those that
-depend on the engine's layout come from the engine layout of commit b6c80f8,
-which was built before the eight scan turn-around flops were added. The header
-of each hand-off SDC gives the clock latency of the layout that it ships with,
-and that header is the value you match.
+The measured figures in these notes come from the release 1.0 layout of the
+tile and the engine, and each names the run that made it.
 
 
 Hand-off views
@@ -61,10 +58,10 @@ Hand-off views
 ``make handoff`` builds the package from a clean checkout. ``make
 check-handoff-sdc`` then reads each SDC alone in OpenSTA with only the package's
 netlist, SPEF and Liberty, and compares its worst setup and hold slack with
-sign-off. On the working build at commit 13c3de0 all 12 files matched sign-off
-to within 0.01 ps. Read an SDC after the block's netlist and SPEF, with the ASAP7
-Liberty of its corner and, at the engine, the tile's functional Liberty of that
-corner.
+sign-off. It fails on a file that differs from sign-off by more than 2 ps, and
+``make signoff`` runs it. It has not been run on release 1.0. Read an SDC after
+the block's netlist and SPEF, with the ASAP7 Liberty of its corner and, at the
+engine, the tile's functional Liberty of that corner.
 
 
 Pins and port budgets
@@ -201,9 +198,10 @@ The west edge carries 257 pins at a pitch of 0.576 um, with 2.88 um between
 groups and each bus from bit 0. Each weight pin lies directly above or below the
 tile pin that it feeds, so every weight bit is a straight vertical route. The 337
 weight pins of tile column c span 26.2 + 91.584c to 105.7 + 91.584c um from the
-west edge. The positions are read from the engine abstract of the working build
-at commit 13c3de0, whose pins the flow places from ``pin_order.cfg``. The engine uses M1 to M7 for signals and M8 and M9 for
-its power straps, so you route no signal over it.
+west edge. The positions are read from the engine abstract of the flow, whose
+pins the flow places from ``pin_order.cfg``. The turn-around flops moved no pin.
+The engine uses M1 to M7 for signals and M8 and M9 for its power straps, so you
+route no signal over it.
 
 
 Clock
@@ -235,43 +233,43 @@ insertion delay from their setup.
      - Mean
    * - ``clk``
      - SS
-     - 475.1
-     - 555.5
-     - 515.3
+     - 480.9
+     - 557.7
+     - 519.3
    * - ``clk``
      - TT
-     - 374.6
-     - 435.2
-     - 404.9
+     - 378.2
+     - 437.8
+     - 408.0
    * - ``clk``
      - FF
-     - 318.7
-     - 367.6
-     - 343.2
+     - 321.1
+     - 370.1
+     - 345.6
    * - ``pclk``
      - SS
-     - 111.2
-     - 134.2
-     - 122.7
+     - 111.5
+     - 134.9
+     - 123.2
    * - ``pclk``
      - TT
-     - 82.1
-     - 98.3
-     - 90.2
+     - 82.5
+     - 98.7
+     - 90.6
    * - ``pclk``
      - FF
-     - 65.9
-     - 77.9
-     - 71.9
+     - 66.1
+     - 78.2
+     - 72.1
 
-These figures come from the hand-off SDC headers of the working build at commit
-13c3de0, and are the same in both modes. Early and late are the derated arrival
-at a reference register, the port register nearest the mean arrival, and the
-mean is their average. Clock your registers at the mean of each corner. The
-engine's 450 ``clk`` port registers lie within 21.0 ps of that mean at SS
-(18.6 ps at TT, 17.6 ps at FF), and its 69 ``pclk`` port registers within
-7.9 ps, against the 50 ps limit of sign-off on ``clk`` (engine sign-off run in
-``runs/signoff.csv``).
+These figures come from the hand-off SDC headers of release 1.0, and are the
+same in both modes. Early and late are the derated arrival at a reference
+register, the port register nearest the mean arrival, and the mean is their
+average. Clock your registers at the mean of each corner. The engine's 450
+``clk`` port registers lie within 24.2 ps of that mean at SS (20.9 ps at TT,
+19.3 ps at FF), and its 69 ``pclk`` port registers within 7.9 ps, against the
+50 ps limit of sign-off on ``clk`` (engine sign-off clocks check on the release
+1.0 layout).
 
 Match the latency at every corner, not only at SS. The engine's latency falls by
 a third from SS to FF, and a tree of yours that reaches it with cells in one
@@ -285,7 +283,7 @@ engine's pin. An input delay is the budget plus the late latency (``-max``) or
 the minimum budget plus the early latency (``-min``). An output delay is the
 budget less the late latency (``-max``) or the minimum budget less the early
 latency (``-min``). At SS in ``func``, for example, ``win_data`` has
-``-max 955.490`` (400 + 555.490) and ``-min 475.122``. The SDCs therefore time
+``-max 957.717`` (400 + 557.717) and ``-min 480.888``. The SDCs therefore time
 your launching and capturing registers as if they were the reference register. A
 register of yours that receives the clock later than that loses the difference
 from the setup of the engine's inputs and from the hold of its outputs. One that
@@ -314,27 +312,27 @@ left at its inputs at FF.
      - Setup at SS
      - Hold at FF
    * - Activation and result stream inputs
-     - 64.6
-     - 5.8
+     - 51.4
+     - 6.1
    * - Activation and result stream outputs
-     - 224.0
-     - 46.6
+     - 211.2
+     - 47.0
    * - Weight inputs, to the tile pins
-     - 207.0
-     - 6.0
+     - 205.9
+     - 5.8
    * - APB inputs
-     - 5,523.2
-     - 6.5
+     - 5,521.5
+     - 6.0
    * - APB outputs
-     - 5,668.0
-     - 53.5
+     - 5,670.2
+     - 54.1
    * - Scan chain heads (``scan_in``)
-     - 30.2
-     - 5.5
+     - 53.1
+     - 5.9
 
-The table comes from ``make report-interfaces`` on the engine layout of commit
-b6c80f8. A register of yours that is clocked earlier than the early latency
-therefore needs hold delay of its own to make up the difference.
+The table comes from ``make report-interfaces`` on release 1.0. A register of
+yours that is clocked earlier than the early latency therefore needs hold delay
+of its own to make up the difference.
 
 
 What the chip provides
@@ -475,7 +473,7 @@ two levels leave below it.
      - 1.08%
      - 1.02%
      - 2%
-     - Engine sign-off run
+     - Engine sign-off ir check on release 1.0
    * - Both levels
      - 1.38%
      - 1.33%
@@ -487,13 +485,15 @@ two levels leave below it.
      -
      - 3% less the sum
 
-Both sign-off runs are those in ``runs/signoff.csv``. The engine's worst points
-are in ``u_tile_r0_c6`` (VDD, 7.59 mV) and ``u_tile_r1_c3`` (VSS, 7.12 mV) at the
-0.7 V of the analysis. The sum adds the worst point of each level, although they
-lie in different places, so it bounds the total drop from above. Keep the static
-drop of your grid at the engine's M9 straps within 1.62% on VDD (11.3 mV) and
-1.67% on VSS (11.7 mV). The engine draws 228.0 mW at TT on the sustained
-workload (engine sign-off run in ``runs/signoff.csv``).
+The tile's figures come from the tile sign-off run in ``runs/signoff.csv``, and
+the engine's from the engine sign-off ir check on release 1.0. The engine's
+worst points are in ``u_tile_r0_c6`` (VDD, 7.59 mV) and ``u_tile_r1_c3`` (VSS,
+7.12 mV) at the 0.7 V of the analysis. The sum adds the worst point of each
+level, although they lie in different places, so it bounds the total drop from
+above. Keep the static drop of your grid at the engine's M9 straps within 1.62%
+on VDD (11.3 mV) and 1.67% on VSS (11.7 mV). The engine draws 228.05 mW at TT on
+the sustained workload, 220.26 mW of it in the 16 tiles, each counted with the
+13.77 mW of the tile's own run (engine sign-off power check on release 1.0).
 
 
 Scan and modes
@@ -528,9 +528,10 @@ on ``clk`` and chain 10 on ``pclk``, both at 100 MHz with ``scan_en`` high.
      - True
 
 The lengths are counted through every chain by the scan shift simulation
-(``make sim-scan``) on the placed engine. A full load of the longest chain takes
-6,497 shift cycles, or 65.0 us at 100 MHz. In ``shift`` the scan ports have 4 ns
-in and out on their chain's clock, counted from the latency in Clock.
+(``make sim-scan``) on the placed engine of release 1.0. A full load of the
+longest chain takes 6,497 shift cycles, or 65.0 us at 100 MHz. In ``shift`` the
+scan ports have 4 ns in and out on their chain's clock, counted from the latency
+in Clock.
 
 Every cell of a chain inverts, the turn-around flop at the east end of chains 0
 to 7 included, and your pattern tool reads this from the netlist. The turn-around
@@ -590,9 +591,9 @@ Each clock-to-output arc of a view carries one value, which serves the min and
 the max analysis alike. Hold across a tile boundary therefore reads optimistic
 with the tile's views. ``make check-model-flat`` times the engine once with the
 tile's views and once flat with both netlists, and compares the slack at every
-tile pin. On the final layouts of commit b6c80f8 it gave these differences, the
-view's slack less the flat slack over both modes on all 16 instances, so a
-positive figure means the view is optimistic.
+tile pin. On release 1.0 it gave these differences, the view's slack less the
+flat slack over both modes on all 16 instances, so a positive figure means the
+view is optimistic.
 
 .. list-table:: Tile views against flat timing (ps)
    :header-rows: 1
@@ -606,19 +607,19 @@ positive figure means the view is optimistic.
      - +1.0 to +9.8
    * - Reset hop (``rst_in``, ``rst_out``)
      - -2.7 to +1.3
-     - +1.4 to +15.0
+     - +1.1 to +15.0
    * - Drain hops (``drain_*``)
-     - +0.8 to +4.5
-     - +5.8 to +8.4
+     - +0.8 to +4.6
+     - +5.7 to +8.4
    * - Scan hops between tiles
-     - -2.6 to +4.5
-     - +0.9 to +15.7
+     - -2.7 to +4.5
+     - +1.0 to +15.7
    * - Scan turn-around at column 7
-     - -26.1 to -4.3
-     - -8.5 to +6.1
+     - -2.7 to +3.9
+     - +1.8 to +7.6
    * - Weight inputs (``wgt_*``)
-     - -2.9 to -2.5
-     - +1.5 to +1.7
+     - -3.0 to -2.5
+     - +1.5 to +1.8
 
 Inside the engine the tile's 50 ps hold margin on its hop inputs covers this
 (see The tile on its own). Where you time a path across a tile boundary with the
@@ -630,11 +631,12 @@ SPEF.
 
 A Liberty view cannot carry clock reconvergence pessimism removal inside the
 block, so a path that leaves a tile and returns into the same tile is timed
-pessimistically. On the layout of commit b6c80f8, the hop from ``scan_e_out`` to
-``scan_w_in`` of each column 7 tile was such a path, and the view read it 26.1 ps
-pessimistic. The engine now has no such path, because a turn-around flop of the
+pessimistically. The engine has no such path, because a turn-around flop of the
 engine (``scan_turn_r0_0`` to ``scan_turn_r1_3``, eight in all) sits between the
-scan output and scan input of each column 7 tile.
+scan output and scan input of each column 7 tile. The turn-around hop therefore
+ends at the engine's flop, and the worst setup difference on any tile pin is
+4.55 ps, over 10,620 pins in ``func`` and 10,628 in ``shift``
+(``make check-model-flat`` on release 1.0).
 
 
 The tile on its own
@@ -666,8 +668,8 @@ west edge. Its supply pins are 17 M6 straps of each rail, at a pitch of 5.4 um.
      - 116.6
      - 107.5
 
-These figures come from the tile's hand-off SDC headers of the working build at
-commit 13c3de0, and the SDCs state them as at the engine.
+These figures come from the tile's hand-off SDC headers of release 1.0, and the
+SDCs state them as at the engine.
 
 .. list-table:: Tile port budgets
    :header-rows: 1

@@ -18,6 +18,9 @@ What you see at the engine's ports and registers is specified in the document
 Interface. The Integration notes cover hand-off views, pins and what the chip must
 provide.
 
+Release 1.0 of the design stands on commit 5819aec. Its figures come from the
+release sign-off recorded in the run record *Release 1.0*.
+
 
 Function and pass protocol
 ==========================
@@ -463,10 +466,12 @@ The flops take their clock from the input of the column 7 tap through a branch
 of their own, a buffer in the east end and one buffer for each row's four flops,
 so the tile clock pins stay balanced and the clock slew stays low. The clock
 tree pads that branch to the latency of the earliest column 7 tile register at
-SS. The flops then lie within the tiles' latency range, which keeps them out of
-the block skew, and take the clock ahead of most tile registers, where the
-tile's port paths leave hold margin both into and out of the tile. The figures
-of each build are in its run record.
+SS on its own estimate, and the flops take the clock ahead of most tile
+registers, where the tile's port paths leave hold margin both into and out of
+the tile. On the routed layout of release 1.0 they come out 33 ps ahead of the
+earliest tile register, so they set the block skew (89.4 ps at SS against the
+100 ps limit), and hold across them is 52 to 64 ps at FF with no hold buffer.
+The figures are in the run record *Release 1.0*.
 
 In functional mode the flops capture the tile's scan outputs and drive only the
 tile's scan inputs, which the tile ignores while ``scan_en`` is 0, so the
@@ -521,6 +526,14 @@ the tile holds 3,421 um2 of cells, and 50% utilization needs a core of 6,843 um2
 Keeping the height to width ratio of the six-lane tile, on the site and row grid,
 sets the outline below. The engine outline follows from the tile and the channels,
 and is recorded in the run record *Engine placement and trial clock tree*.
+
+The plan put the block at about 431,000 cells, 16 tiles of 26,000 and an engine
+of 15,000. As built in release 1.0, the tile has 22,920 logic cells and the
+engine's own logic 14,514, which makes 381,234 logic cells for the block, 11.5%
+under the plan. These counts leave out buffers and tie cells. With taps, port
+and repair buffers and the clock tree, the final layouts place 27,170 cells a
+tile and 24,571 in the engine, 459,291 in all. The planned size is therefore
+corrected to about 381,000 logic cells, 22,900 a tile and 14,500 in the engine.
 
 The RTL and this outline are frozen. Both levels were synthesized, placed,
 routed and taken to GDS at this outline with the frozen RTL, and no report asked
