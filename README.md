@@ -2,52 +2,52 @@
 
 Juneberry-SME is a balanced-sparsity INT8 matrix-vector engine for batch-one LLM decode, built on ASAP7 for 1.0 GHz at the SS corner. Every 16-weight chunk of a row holds four nonzeros, each sent as an INT8 value with a 4-bit position. The engine (`sme_engine`) holds 16 copies of one hardened tile (`sme_tile`, seven lanes, one output row a lane) in two rows of eight, and a control column on the west with the window skid buffer, the pass sequencer, two requantizers, the output FIFO and the APB registers. It returns 112 INT8 rows every K/16 cycles.
 
-![Routed engine: control column on the west, 16 tiles, the clock tree in the middle channel](runs/img/sme_engine_route.png)
+<img src="runs/img/sme_engine_route.png" alt="Routed engine: control column on the west, 16 tiles, the clock tree in the middle channel" width="640">
 
-Both hardened levels are signed off. The tile (`sme_tile`) and the engine (`sme_engine`) each gave SIGNOFF PASS in a whole sign-off run, every check in both modes at every corner: the tile with setup +4.3 ps at SS and hold +1.3 ps at FF, the engine with setup +30.2 ps at SS and hold +4.6 ps at FF. Their figures are in `runs/signoff.csv`. One own check still misses: the tile's Liberty view is 26 ps pessimistic against flat timing on the 4 pins of the scan turn-around at column 7 (see Status).
+Release 1.0 stands on commit 5819aec. In a clean clone with a bare environment, `make signoff` of that commit gave SIGNOFF PASS in the release sign-off (`signoff run --release`) of both levels, and every check of the project and every fault run passed (make exit 0). The layouts it signed off were built in the same clone by `make signoff` of commit 8495cf1, which differs only in the Makefile's sign-off lines, the record and documents (see Status). The figures below come from that run, the *Release 1.0* run in [runs/](runs/README.rst).
 
 ## Targets and results
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured in release 1.0 | Check |
 |---|---|---|---|
-| Sustained pass interval at K = 1,024 | at most 64 cycles | 64 cycles | testbench run `workload` (signoff bench) |
-| Tile size | 22,000 to 30,000 cells, planned 26,000 | 24,026 placed cells, 1,147 taps | *Tile placement at seven lanes* |
-| Tile placed setup at SS | within about 50 ps of the 1,000 ps period | +74.0 ps | *Tile placement at seven lanes* |
-| Engine placed setup at SS | within about 50 ps | +113.8 ps | *Engine placement and trial clock tree* |
-| Spine delay | 47 ps per 100 um | 37.8 ps per 100 um | *Engine placement and trial clock tree* |
-| Tile clock latency | 120 to 200 ps at SS | 146.9 to 165.1 ps on every one of the 16 instances, flat timing | `make check-clock` on the final layouts |
-| Insertion delay | at most 595 ps | 552.2 ps at SS, flat timing without derate (538.0 ps in the flow's extraction) | `make check-clock` on the final layouts |
-| Block skew | at most 100 ps | 56.0 ps at SS over all registers, flat timing without derate | `make check-clock` on the final layouts |
-| Tile clock pins | within about 20 ps | 3.1 ps at SS and FF, extracted | *Tile views with derated check tables* |
-| Tile routed timing | setup and hold met at SS and FF | +4.3 ps and +1.3 ps in sign-off | tile sign-off run in `runs/signoff.csv` |
-| Engine routed timing | setup and hold met at SS and FF | setup +30.2 ps at SS, hold +4.6 ps at FF in sign-off | engine sign-off run in `runs/signoff.csv` |
-| Flat timing | met in func and shift at SS and FF | func setup +32.9 ps at SS, hold +4.5 ps at FF; shift setup +706.9 ps, hold +4.5 ps | `make flat-timing` on the final layouts |
-| Model against flat timing | within 20 ps on every tile pin | missed: 4 of 10,620 pins over 20 ps for setup at SS in each mode (26.1 ps, the view pessimistic, scan turn-around at column 7); hold within 15.7 ps on every pin | `make check-model-flat` on the final layouts |
-| Hold buffers | under 8% of cell area | tile 3.41%, engine 4.77% | `make check-shares` on the final layouts |
-| SLVT | at most 28% of cells | tile 2.30%, engine 22.53% | `make check-shares` on the final layouts |
-| Static IR drop | 1% in the tile, 2% at the top, 3% a rail in total | tile 0.31% (VSS), 0.30% (VDD); engine 1.08% (VDD), 1.02% (VSS) | sign-off runs |
-| DRC and LVS | clean | tile clean; engine clean | sign-off runs |
-| Window latency | at most 12 cycles | 11 cycles (182 windows) or 12 with a window ahead in the skid buffer (496) | `make sim-latency` |
-| Line and branch coverage | 90% | tile 94 of 94 lines, 20 of 20 branches; engine 100% of lines and branches | sign-off coverage |
-| Mutants | 26 of 30 and 14 of 20 | tile: 30 of 30 and 20 of 20 with its own bench as an extra bench (29 and 15 with the engine bench alone); engine: 100% and 90% | tile and engine sign-off runs |
+| Sustained pass interval at K = 1,024 | at most 64 cycles | 64 cycles (`FIGURE pass_cycles 64`) | testbench run `workload`, both release sign-offs |
+| Tile routed timing | setup and hold met at SS and FF | setup +4.3 ps at SS, hold +1.3 ps at FF | tile release sign-off |
+| Engine routed timing, `func` | setup and hold met at SS and FF | setup +51.4 ps at SS, hold +4.7 ps at FF | engine release sign-off |
+| Engine routed timing, `shift` | setup and hold met at SS and FF | setup +690.5 ps at SS, hold +4.7 ps at FF | engine release sign-off |
+| Flat timing of both netlists | met in both modes at SS and FF | `func` setup +51.4 ps, hold +4.2 ps; `shift` setup +690.5 ps, hold +4.2 ps | `make flat-timing` |
+| Tile view against flat timing | within 20 ps on every tile pin | setup within 4.6 ps, hold within 15.7 ps, on 10,620 pins (`func`) and 10,628 (`shift`) | `make check-model-flat` |
+| Tile clock latency | 120 to 200 ps at SS | 146.9 to 165.1 ps in each of the 16 tiles | `make check-clock` |
+| Insertion delay | at most 595 ps | 554.0 ps at SS | `make check-clock` |
+| Block skew | at most 100 ps | 89.4 ps at SS, set by the scan turn-around flops | `make check-clock` |
+| Hold buffers | under 8% of cell area | tile 3.41%, engine 5.08% | `make check-shares` |
+| SLVT cells | at most 28% | tile 2.30%, engine 22.36% | `make check-shares` |
+| Static IR drop | 1% in the tile, 2% at the top, 3% a rail | tile 0.31%, engine 1.08% (worst rail of each) | release sign-offs |
+| DRC and LVS | clean | no marker at either level on the judged rules, LVS clean | release sign-offs |
+| Power on the workload | reported | 228.1 mW at TT, of which 220.3 mW in the 16 tiles | engine release sign-off |
+| Die area | tile 7,205 um2, engine 151,420 um2 at most | 7,204.3 um2 (79.65 x 90.45 um), 151,415.3 um2 (759.9 x 199.3 um) | release sign-offs, goals |
+| Block size | 431,000 cells planned | 381,234 logic cells (22,920 a tile, 14,514 in the engine); 459,291 placed cells with taps and buffers | release sign-offs, size and placement |
+| Window latency | at most 12 cycles | 11 cycles, or 12 behind a window in the skid buffer | `make sim-latency` |
+| Scan chains | every chain shifts | 11 chains, 6,489 to 6,497 flops in the tile chains, 1,877 and 170 in the control column | `make sim-scan` |
+| Line and branch coverage | at least 90% | tile 100% and 100%, engine 100% and 100% | release sign-offs |
+| Mutants | 85% of 30 and 70% of 20 in control logic | tile 96.7% and 75.0%, engine 100% and 95%, on each level's testbench alone | release sign-offs |
+| Hand-off SDC | within 2 ps of sign-off | all 12 SDCs (six a level) read without a warning, and every slack matches sign-off within 0.01 ps (36 items) | `make check-handoff-sdc` |
 
-The runs are listed in [runs/README.rst](runs/README.rst), and the specification is in [doc/](doc/spec.rst).
+The worst path of each interface group, at both levels, is in the *Release 1.0* record.
 
 ## Status
 
-The RTL and the outline are frozen (tile die 79.65 x 90.45 um, core 77.49 x 88.29 um; engine die 759.9 x 199.3 um, core 757.7 x 197.1 um; see the specification, Outline). A later RTL change needs a reason from a report, a review or a failing test.
+Closed in release 1.0: the specification and reference model, the RTL at full size with `LANES = 7`, the testbench, constraints for `func` and `shift` at both levels, both levels routed to GDS and signed off with the release bars, flat timing, the model-to-flat comparison within 20 ps on every tile pin, the clock, share, floorplan and scan checks, the reset, latency and scan shift simulations, the interface timing report and the hand-off package with stand-alone SDCs. Every project check fails on its fault input. `signoff/pending` has no row.
 
-Closed: the specification and reference model, the RTL at full size with `LANES = 7`, the testbench with twelve runs, coverage and mutants in CI, constraints for `func` and `shift` at both levels, both levels placed on their designed floorplans with scan stitched, the tile routed to GDS with a scripted setup and hold ECO stage and signed off (SIGNOFF PASS, every check), and the engine routed to GDS on the signed-off tile with its balanced clock tree and a two-round ECO stage, and signed off (SIGNOFF PASS, every check). On the final layouts, flat timing of both netlists meets setup and hold in both modes at SS and FF, and the clock check, the hold buffer and SLVT shares, the floorplan and scan targets, the four-state reset run, the window latency run and the scan shift run through all 11 chains pass. Each of these checks, and the model-to-flat comparison, fails on its fault input.
+The engine has a turn-around flop in each of its eight scan turn-arounds at column 7 (see the specification, Scan), so no timing path leaves a tile and returns into it. Its placement no longer runs `optimize_mirroring`, and the engine's placement and final DEF came out identical in two environments and checkout paths, and again in the clean clone of the release run.
 
-The tile's Liberty views carry the 5% derate of the tile's own paths in their setup and hold arcs, as tables over the input transition, and the tile also has shift mode views. The views without the derate had missed the model-to-flat bound on 2,657 pins for setup and 342 for hold. The engine was built again from synthesis on the new views, with its ECO hold target lowered from 10 to 5 ps, because the views no longer read the weight inputs 10 ps optimistic. See *Tile views with derated check tables*.
+The RTL and the outline are frozen (tile die 79.65 x 90.45 um, core 77.49 x 88.29 um; engine die 759.9 x 199.3 um, core 757.7 x 197.1 um). A later RTL change needs a reason from a report, a review or a failing test.
 
-The engine's whole sign-off run (`signoff run signoff/sme_engine.toml --record`, on the final layout of commit b6c80f8) gave SIGNOFF PASS with 29 checks passed: setup +30.2 ps at SS and hold +4.6 ps at FF, coverage 100% of lines and branches, mutants 100% and 90% in control logic, DRC clean with 258 rules run, LVS clean, static IR drop 1.08%, 228 mW at TT on the workload run, port register skew 21.0 ps at SS. The tile's figures come from its whole sign-off run on the same tile layout. Both are in `runs/signoff.csv`.
+Open and known weaknesses:
 
-Open: the model-to-flat comparison (`make check-model-flat`) misses the 20 ps bound on the 4 pins of the scan turn-around at column 7 in each mode, where the view reads 26.1 ps less slack than flat timing. That path leaves a tile and comes back into the same tile, and only flat timing removes the derate of the tile's shared clock path. The miss is listed in `signoff/pending`.
-
-`make -j2 signoff` ran from a fresh clone of commit 72c2cf6 with an empty HOME, unchanged during the run (3 h 27 min). It built both levels to GDS, both whole sign-off runs gave SIGNOFF PASS with their record checks passed, every project check and fault run passed except the model-to-flat comparison (the same 4 pins, 26.1 ps), and the hand-off package was built (24 files). The tile came out identical to the working build. The engine did not: its placement differs in the orientation of one flop, which `optimize_mirroring` chooses differently in different process environments, and its sign-off slack is +46.0 ps at SS and +4.8 ps at FF against the working build's +30.2 and +4.6. A rebuild therefore repeats exactly only in the same environment, and each engine layout has to pass sign-off on its own. See *Clean-checkout make signoff* in runs/.
-
-The figures in the table come from the working build, on the layouts of commit b6c80f8, and from `runs/signoff.csv`. The later commits change the fault inputs of two checks, the hand-off list, the order of the own checks under `make -j`, the shared harness of the reset and latency simulations (which CI runs, with their fault runs) and documents.
+- The release run is two `make signoff` runs in one clean clone. The first, of commit 8495cf1, built both levels to GDS and stopped in its sign-off step, because a release run cannot also write the record. The second, of commit 5819aec, changed only the Makefile's sign-off lines, the record and documents, rebuilt no stage and ran the whole sign-off and every check. A single `make signoff` of one commit from start to end has not been run for release 1.0.
+- The turn-around flops come out 33 ps ahead of the earliest tile register after routing, against the clock tree's estimate, which makes the block skew 89.4 ps against the 100 ps limit. The cause of the difference was not read.
+- The tile's views carry one value for min and max on their clock-to-output arcs, so hold across a tile boundary reads up to 15.7 ps optimistic against flat timing, which is the arbiter and passes.
+- The record figures for timed endpoints and exceptions were not written again after the turn-around flops; the release run compared them within the record's 2%.
 
 ## Use
 
@@ -55,9 +55,11 @@ The test command, which CI runs:
 
     make ci
 
-It runs the model tests, the tile bench and the requantizer test, then `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile and engine flows through placement with their gates, `signoff run --early` on both placed databases, and the floorplan and scan target check. Other targets: `make test`, `make place-tile`, `make gds-tile`, `make place-engine`, `make gds-engine`, `make abstract-tile`, `make sims`, `make check-shares`, `make flat-timing`, `make check-model-flat`, `make check-clock`, `make handoff`, and `make signoff`, which builds both levels to GDS, runs the whole sign-off of each, the project's own checks with their fault runs, and the hand-off package.
+It runs the model tests, the tile bench and the requantizer test, then `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile and engine flows through placement, `signoff run --early` on both placed databases, the floorplan and scan target check with its fault run, and the reset and latency simulations with their fault runs.
 
-Build outputs go to `build/`, which you can make a link to a cache folder. A stage reruns only when the content of its inputs changes. Stages run with four threads unless `THREADS` is given, and a different thread count reruns them. A stage repeats exactly at the same thread count in the same environment; the engine's placement also follows the environment that OpenROAD starts in (see *Clean-checkout make signoff* in runs/), so rebuilds that must match have to start from the same environment.
+`make signoff` builds both levels to GDS, runs each level's release sign-off, the project's own checks with their fault runs, and then the checks that read the sign-off reports (the interface timing report and the hand-off SDC check) and the hand-off package (`make handoff`). A release run compares its main figures with `runs/signoff.csv`, so a change that moves them is recorded first with `signoff run signoff/NAME.toml --record`. Other targets: `make test`, `make place-tile`, `make gds-tile`, `make place-engine`, `make gds-engine`, `make abstract-tile`, `make sims`, `make check-shares`, `make flat-timing`, `make check-model-flat`, `make check-clock`, `make report-interfaces`, `make check-handoff-sdc` and `make handoff`.
+
+Build outputs go to `build/`, which you can make a link to a cache folder. A stage reruns only when the content of its inputs changes. Stages run with four threads unless `THREADS` is given, and a different thread count reruns them. A stage repeats exactly at the same thread count.
 
 ## Tools
 
