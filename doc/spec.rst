@@ -18,7 +18,7 @@ What you see at the engine's ports and registers is specified in the document
 Interface. The Integration notes cover hand-off views, pins and what the chip must
 provide.
 
-Release 1.0 of the design stands on commit 5819aec. Its figures come from the
+Release 1.0 of the design stands on commit 7106cc6. Its figures come from the
 release sign-off recorded in the run record *Release 1.0*.
 
 
@@ -471,7 +471,10 @@ registers, where the tile's port paths leave hold margin both into and out of
 the tile. On the routed layout of release 1.0 they come out 33 ps ahead of the
 earliest tile register, so they set the block skew (89.4 ps at SS against the
 100 ps limit), and hold across them is 52 to 64 ps at FF with no hold buffer.
-The figures are in the run record *Release 1.0*.
+The tree's estimate gives the branch's two long nets more than twice their
+extracted wire capacitance, and its target takes the tile view's early
+register latency, where the clock check reads late arrivals. The figures
+and the stage-by-stage comparison are in the run record *Release 1.0*.
 
 In functional mode the flops capture the tile's scan outputs and drive only the
 tile's scan inputs, which the tile ignores while ``scan_en`` is 0, so the

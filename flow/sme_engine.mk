@@ -126,3 +126,17 @@ $(foreach database,4_cts 5_1_grt,$(eval $(call stage,$(ENGINE)/$(database)_shift
 $(eval $(call stage,$(ENGINE)/final_shift.rpt,$(ENGINE)/final.odb $(ENGINE_CORNER_VIEWS) $(ENGINE_CORNER_SCRIPTS) constraints/sme_engine_shift.sdc flow/sme_engine/shift_timing.tcl,\
 	ENGINE_DATABASE=$(ENGINE)/final.odb ENGINE_SPEF=$(ENGINE)/final.spef $(ENGINE_ENV) $(ENGINE_OPENROAD) flow/sme_engine/shift_timing.tcl > $(ENGINE)/final_shift.rpt.tmp 2>&1 && \
 	mv $(ENGINE)/final_shift.rpt.tmp $(ENGINE)/final_shift.rpt))
+
+.PHONY: report-turn-clock
+
+# Clock of the scan turn-around branch, stage by stage, on the tree's own
+# estimate and on the final extraction, for reading side by side. It only
+# reads the two databases.
+turn_clock = $(ENGINE_ENV) TURN_STAGE=$(1) $(ENGINE_OPENROAD) flow/sme_engine/turn_clock.tcl > $(ENGINE)/turn_clock_$(1).log 2>&1 || { tail -20 $(ENGINE)/turn_clock_$(1).log; exit 1; } && \
+	flow/common/log_gate.sh $(ENGINE)/turn_clock_$(1).log && \
+	grep 'turn clock' $(ENGINE)/turn_clock_$(1).log > $(ENGINE)/turn_clock_$(1).rpt && \
+	echo "turn clock: $(ENGINE)/turn_clock_$(1).rpt"
+
+report-turn-clock: $(ENGINE)/4_cts.odb $(ENGINE)/final.odb
+	$(call turn_clock,cts)
+	$(call turn_clock,final)

@@ -263,7 +263,7 @@ corner named. A dash means that the stage reached does not give the figure.
      - 3,572 um2 of engine cells
    * - Release 1.0, tile
      - tile
-     - GDS, release sign-off (slack from sign-off), same layout as the working build
+     - GDS, release run: one ``make signoff`` of 7106cc6 in a clean clone (slack from sign-off)
      - +4.3
      - 0
      - +1.3 (FF)
@@ -272,7 +272,7 @@ corner named. A dash means that the stage reached does not give the figure.
      - 3,816 um2, 56%
    * - Release 1.0, engine
      - engine
-     - GDS, release sign-off (slack from sign-off), same layout as the working build
+     - GDS, release run: one ``make signoff`` of 7106cc6 in a clean clone (slack from sign-off)
      - +51.4
      - 0
      - +4.7 (FF)
@@ -293,6 +293,6 @@ Records:
 - *Engine route, ECO and first whole sign-off* (engine_route_signoff.rst): the engine's detailed route, its ECO rounds and its whole sign-off runs.
 - *Tile views with derated check tables* (tile_views.rst): the tile's Liberty views against flat timing, and the engine built again on the new views.
 - *Clean-checkout make signoff* (clean_signoff.rst): both levels built and signed off from a fresh clone at one commit, and why the engine's layout differs from the working build.
-- *Release 1.0* (release_1_0.rst): the scan turn-around flops, the engine's layout repeated in two environments, the release sign-off of both levels and the worst path of each interface group.
+- *Release 1.0* (release_1_0.rst): the scan turn-around flops, the engine's layout repeated in two environments, the release run of both levels, the cause of the turn-around branch's early clock and the worst path of each interface group.
 
 Pictures of the placed and routed tile and engine are in img/.

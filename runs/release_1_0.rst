@@ -53,7 +53,8 @@ estimate they had stood 4.5 ps behind the earliest tile register (513.0 against
 508.5 ps), so the routed turn-around branch came out about 37 ps earlier
 against the tiles than estimated. The skew over all ``clk`` registers is
 therefore 89.4 ps at SS against the 100 ps limit, where it was 58.1 ps in the
-clean run of 72c2cf6. The cause of the difference was not read.
+clean run of 72c2cf6. The section *Turn-around branch clock* below gives the
+cause.
 
 Model against flat timing
 -------------------------
@@ -119,35 +120,23 @@ from its date line.
      - 111,633,775 bytes (sha256 7e68c6a3...)
      - identical
 
-The clean clone of the release run below made the same engine a third time.
+The clean clones of both release runs below made the same engine a third and
+a fourth time, the second on another machine.
 
 Release run
 -----------
 
-A fresh clone of commit 8495cf1 ran ``make -j2 signoff`` with an empty HOME and
-only PATH, HOME, FLOW_HOME, PDK_ROOT and PYTHON_EXE in the environment. It built
-both levels from synthesis to GDS (10:20 to 12:55), and its sign-off step ended
-at once on both levels with
+A fresh clone of commit 7106cc6 ran one ``make -j2 signoff`` with an empty HOME
+and only PATH, HOME, FLOW_HOME, PDK_ROOT and PYTHON_EXE in the environment, on
+a machine whose build folder started empty (15:00 to 19:24, 264 minutes). It built both
+levels from synthesis to GDS, ran the release sign-off of each level, every
+own check with its fault run, the interface report, the hand-off SDC check
+and the hand-off package, and make exited 0. Nothing in the clone changed
+during the run. This is the release run of release 1.0.
 
-.. code-block:: text
-
-   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
-
-because the Makefile passed ``--record`` to the release runs. The run was stopped
-after the engine's GDS. Commit 5819aec drops ``--record`` from the release runs
-and carries the engine's new figures in ``runs/signoff.csv``, written by
-``signoff run signoff/sme_engine.toml --only bench,size,placement,routing,power,slack --record``
-on the working build, whose final DEF is identical to the clone's. Between the
-two commits only the Makefile's sign-off lines, the record and documents
-changed. The clone was then moved to 5819aec and ran ``make -j2 signoff`` again
-in the same bare environment (12:55 to 14:13, 77 minutes, make exit 0). No build stage ran again except
-the engine's GDS stream, whose input digest had been taken before the tile's
-GDS existed in the clean clone, and whose output differs only in its dates. So
-release 1.0 was built and signed off in one clean clone, but not by one
-``make signoff`` of one commit from start to end.
-
-The tile and the engine came out identical to the working build: the DEF of
-each final database is the same (engine sha256 7e68c6a3..., tile d6d10a75...).
+The tile and the engine came out identical to the working build and to the
+earlier release run below: the DEF of each final database is the same (engine
+sha256 7e68c6a3..., tile d6d10a75...), so every figure of the layouts repeats.
 
 .. image:: img/sme_engine_route.png
    :alt: Routed engine of release 1.0
@@ -213,6 +202,120 @@ the sign-off reports and the hand-off package followed:
    * - Engine coverage and mutants
      - 100%, 100%, 100%, 95%
      - 100%, 100%, 100%, 95%
+
+Earlier release run
+~~~~~~~~~~~~~~~~~~~
+
+A fresh clone of commit 8495cf1 ran ``make -j2 signoff`` with an empty HOME and
+only PATH, HOME, FLOW_HOME, PDK_ROOT and PYTHON_EXE in the environment. It built
+both levels from synthesis to GDS (10:20 to 12:55), and its sign-off step ended
+at once on both levels with
+
+.. code-block:: text
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+because the Makefile passed ``--record`` to the release runs. The run was stopped
+after the engine's GDS. Commit 5819aec drops ``--record`` from the release runs
+and carries the engine's new figures in ``runs/signoff.csv``, written by
+``signoff run signoff/sme_engine.toml --only bench,size,placement,routing,power,slack --record``
+on the working build, whose final DEF is identical to the clone's. Between the
+two commits only the Makefile's sign-off lines, the record and documents
+changed. The clone was then moved to 5819aec and ran ``make -j2 signoff`` again
+in the same bare environment (12:55 to 14:13, 77 minutes, make exit 0). No build stage ran again except
+the engine's GDS stream, whose input digest had been taken before the tile's
+GDS existed in the clean clone, and whose output differs only in its dates. So
+release 1.0 was built and signed off in one clean clone, but not by one
+``make signoff`` of one commit from start to end. The release run above
+replaces it and gave the same figures.
+
+Turn-around branch clock
+------------------------
+
+``make report-turn-clock`` prints the clock arrival at each pin of the
+turn-around branch, from the input of the column 7 tap to the eight flops,
+and the wire capacitance of each of its nets, once on the clock tree
+database with the tree's own wire estimate and once on the final database
+with its extraction. Its script (flow/sme_engine/turn_clock.tcl) was run on
+the release run's build after that run; the two reports agree with the
+tree's log and with the final stage's clock report. Arrivals are the mean of
+early and late at SS with the SDC's derate, as the tree balanced them.
+
+.. list-table:: Turn-around branch at SS, tree estimate against the final extraction (ps, fF)
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Stage
+     - Estimate
+     - Routed
+     - Change
+   * - Trunk up to the column 7 tap input
+     - 352.6
+     - 324.1
+     - -28.5
+   * - Tap to the column 7 tile clock pins
+     - 29.8
+     - 28.2
+     - -1.6
+   * - Tap input through ``clock_turn`` and the first pad buffer (BUFx4)
+     - 58.3
+     - 57.8
+     - -0.5
+   * - Second pad buffer (BUFx4), driving ``clock_turn_out``
+     - 50.4
+     - 36.4
+     - -14.0
+   * - ``clock_turn_out`` wire, 102 um to the two row buffers
+     - 2.9 (18.18 fF)
+     - 3.3 (7.72 fF)
+     - +0.4
+   * - Row buffer (BUFx8)
+     - 45.7
+     - 34.8
+     - -10.9
+   * - Row net to the four flops, 68 um
+     - 3.1 (12.08 fF)
+     - 1.7 (5.28 fF)
+     - -1.4
+   * - Turn-around flops, ``scan_turn_r0_1``
+     - 513.0
+     - 458.1
+     - -54.9
+   * - Column 7 tile clock pin
+     - 382.4
+     - 352.3
+     - -30.1
+
+Against the column 7 tile registers, the flops moved by 39.2 ps: on the
+estimate they stood 2.7 ps before the target (513.0 against 515.7 ps), and in
+the flat clock check they stand 41.9 ps before the earliest column 7 tile
+register (464.5 against 506.4 ps). Two causes make up the 39.2 ps.
+
+First, the branch lost 24.8 ps against the column 7 tile clock pins, almost
+all of it in two stages: the BUFx4 that drives ``clock_turn_out`` and the row
+buffers behind it. The tree's estimate gives every clock wire the
+capacitance of M6 (0.176 fF/um in the platform's layer table), chosen for the
+spine, and the extraction gave these two isolated nets in the east end
+0.076 to 0.078 fF/um, less than half. The tap's BUFx12f drives mostly the
+10.7 fF of the two tile clock pins, so its delay hardly moved; the branch's
+BUFx4 drives 102 um of wire, so its delay and the slew into the row buffers
+follow the wire capacitance.
+
+Second, 13.7 ps come from the target. The tree padded the branch to the
+column 7 tile clock pin plus the tile view's ``min_clock_tree_path``
+(133.3 ps at SS), the early arrival of the earliest tile register. The flat
+clock check reads late arrivals at nominal delay, where the earliest column 7
+tile register sits 147.0 ps below its pin (359.4 and 506.4 ps). The last
+0.7 ps lie between the view's timing of the branch and flat timing. The
+earliest tile register of the block is in ``u_tile_r1_c3`` at 497.5 ps, 33.0 ps
+after the flops.
+
+Had the flops come at the earliest tile register, the block skew would read
+56.5 ps. A fix would estimate the branch's two long nets with the
+capacitance that the extraction gives them, or drive them with BUFx12f as the
+taps are, and pad to the tile's late register latency. Either changes the
+engine's clock tree and layout, and needs a new engine build and sign-off; it
+was not made for release 1.0, whose skew of 89.4 ps meets the 100 ps limit.
 
 Interface groups
 ----------------
@@ -384,12 +487,11 @@ layouts, and the release run's tables are the same files.
 Not checked or left open
 ------------------------
 
-- Release 1.0 was not signed off by one ``make signoff`` of one commit from
-  start to end, as the release run above explains.
 - The record's timed endpoints and exceptions were not written again after the
   turn-around flops. The release run compared them within 2%.
-- The cause of the turn-around branch's 37 ps between the tree's estimate and
-  the routed clock was not read. The block skew is 89.4 ps against 100 ps.
+- The turn-around flops stand 33.0 ps ahead of the earliest tile register, and
+  the block skew is 89.4 ps against 100 ps. The cause is read (*Turn-around
+  branch clock*) but not fixed, since the fix changes the engine's layout.
 - The engine GDS stage takes its input digest before the tile's GDS exists in
   a clean build, so a second ``make`` streams the engine GDS again.
 - One engine mutant survives, as before: the lost reset of the pass tracker's

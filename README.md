@@ -4,7 +4,7 @@ Juneberry-SME is a balanced-sparsity INT8 matrix-vector engine for batch-one LLM
 
 <img src="runs/img/sme_engine_route.png" alt="Routed engine: control column on the west, 16 tiles, the clock tree in the middle channel" width="640">
 
-Release 1.0 stands on commit 5819aec. In a clean clone with a bare environment, `make signoff` of that commit gave SIGNOFF PASS in the release sign-off (`signoff run --release`) of both levels, and every check of the project and every fault run passed (make exit 0). The layouts it signed off were built in the same clone by `make signoff` of commit 8495cf1, which differs only in the Makefile's sign-off lines, the record and documents (see Status). The figures below come from that run, the *Release 1.0* run in [runs/](runs/README.rst).
+Release 1.0 stands on commit 7106cc6. In a fresh clone of that commit with an empty HOME and a bare environment, one `make signoff` built both levels from synthesis to GDS, gave SIGNOFF PASS in the release sign-off (`signoff run --release`) of both levels, passed every check of the project and every fault run, and built the hand-off package (make exit 0). Later commits change only documents and add `make report-turn-clock`, a report that only reads the build. The figures below come from that run, the *Release 1.0* run in [runs/](runs/README.rst).
 
 ## Targets and results
 
@@ -44,8 +44,7 @@ The RTL and the outline are frozen (tile die 79.65 x 90.45 um, core 77.49 x 88.2
 
 Open and known weaknesses:
 
-- The release run is two `make signoff` runs in one clean clone. The first, of commit 8495cf1, built both levels to GDS and stopped in its sign-off step, because a release run cannot also write the record. The second, of commit 5819aec, changed only the Makefile's sign-off lines, the record and documents, rebuilt no stage and ran the whole sign-off and every check. A single `make signoff` of one commit from start to end has not been run for release 1.0.
-- The turn-around flops come out 33 ps ahead of the earliest tile register after routing, against the clock tree's estimate, which makes the block skew 89.4 ps against the 100 ps limit. The cause of the difference was not read.
+- The turn-around flops come out 33 ps ahead of the earliest tile register after routing, which makes the block skew 89.4 ps against the 100 ps limit. The cause is read (`make report-turn-clock`, *Release 1.0* record): the clock tree's estimate gives the branch's two long nets more than twice their extracted capacitance, and the branch was padded to the tile view's early register latency where the clock check reads late arrivals. It is not fixed, since the fix changes the engine's layout.
 - The tile's views carry one value for min and max on their clock-to-output arcs, so hold across a tile boundary reads up to 15.7 ps optimistic against flat timing, which is the arbiter and passes.
 - The record figures for timed endpoints and exceptions were not written again after the turn-around flops; the release run compared them within the record's 2%.
 
@@ -57,7 +56,7 @@ The test command, which CI runs:
 
 It runs the model tests, the tile bench and the requantizer test, then `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile and engine flows through placement, `signoff run --early` on both placed databases, the floorplan and scan target check with its fault run, and the reset and latency simulations with their fault runs.
 
-`make signoff` builds both levels to GDS, runs each level's release sign-off, the project's own checks with their fault runs, and then the checks that read the sign-off reports (the interface timing report and the hand-off SDC check) and the hand-off package (`make handoff`). A release run compares its main figures with `runs/signoff.csv`, so a change that moves them is recorded first with `signoff run signoff/NAME.toml --record`. Other targets: `make test`, `make place-tile`, `make gds-tile`, `make place-engine`, `make gds-engine`, `make abstract-tile`, `make sims`, `make check-shares`, `make flat-timing`, `make check-model-flat`, `make check-clock`, `make report-interfaces`, `make check-handoff-sdc` and `make handoff`.
+`make signoff` builds both levels to GDS, runs each level's release sign-off, the project's own checks with their fault runs, and then the checks that read the sign-off reports (the interface timing report and the hand-off SDC check) and the hand-off package (`make handoff`). A release run compares its main figures with `runs/signoff.csv`, so a change that moves them is recorded first with `signoff run signoff/NAME.toml --record`. Other targets: `make test`, `make place-tile`, `make gds-tile`, `make place-engine`, `make gds-engine`, `make abstract-tile`, `make sims`, `make check-shares`, `make flat-timing`, `make check-model-flat`, `make check-clock`, `make report-interfaces`, `make check-handoff-sdc`, `make handoff` and `make report-turn-clock`.
 
 Build outputs go to `build/`, which you can make a link to a cache folder. A stage reruns only when the content of its inputs changes. Stages run with four threads unless `THREADS` is given, and a different thread count reruns them. A stage repeats exactly at the same thread count.
 
