@@ -236,9 +236,10 @@ Turn-around branch clock
 turn-around branch, from the input of the column 7 tap to the eight flops,
 and the wire capacitance of each of its nets, once on the clock tree
 database with the tree's own wire estimate and once on the final database
-with its extraction. Its script (flow/sme_engine/turn_clock.tcl) was run on
-the release run's build after that run; the two reports agree with the
-tree's log and with the final stage's clock report. Arrivals are the mean of
+with its extraction. After the release run, its clone was moved to the
+commit that adds the target, and ``make report-turn-clock`` ran there with
+the same bare environment and rebuilt no stage. The two reports agree with
+the tree's log and with the final stage's clock report. Arrivals are the mean of
 early and late at SS with the SDC's derate, as the tree balanced them.
 
 .. list-table:: Turn-around branch at SS, tree estimate against the final extraction (ps, fF)
