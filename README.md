@@ -47,6 +47,10 @@ Open and known weaknesses:
 - The turn-around flops come out 33 ps ahead of the earliest tile register after routing, which makes the block skew 89.4 ps against the 100 ps limit. The cause is read (`make report-turn-clock`, *Release 1.0* record): the clock tree's estimate gives the branch's two long nets more than twice their extracted capacitance, and the branch was padded to the tile view's early register latency where the clock check reads late arrivals. It is not fixed, since the fix changes the engine's layout.
 - The tile's views carry one value for min and max on their clock-to-output arcs, so hold across a tile boundary reads up to 15.7 ps optimistic against flat timing, which is the arbiter and passes.
 - The record figures for timed endpoints and exceptions were not written again after the turn-around flops; the release run compared them within the record's 2%.
+- In a clean build the engine GDS stage takes its input digest before the tile's GDS exists, so the second `make` inside `make signoff` streams the engine GDS again; the output differs only in its dates.
+- One engine mutant survives (the lost reset of the pass tracker's delay line), and the tile's control-mutant bar holds with one mutant to spare (75.0% against 70%); doc/verification.rst gives the survivors.
+- The tile ECO recovers from DRT-1231 (a pin without access point, on nets it did not touch) by retrying with those nets' wires released.
+- The tile has no TT view of its shift mode, no run compares the engine's own Liberty views with flat timing, and the delay of the scan_en tree is not measured (doc/integration.rst).
 
 ## Use
 
