@@ -55,14 +55,15 @@ $(foreach mode,func shift,$(foreach corner,ss ff,$(eval $(call stage,$(FLAT)/fla
 	$(FLAT_NETLISTS) $(FLAT_SPEFS) constraints/sme_engine_$(mode).sdc $(FLAT_SCRIPTS),\
 	$(call flat_session,flat,$(mode),$(corner),$(FLAT)/flat_$(mode)_$(corner))))))
 
-# Sessions of the engine with the tile's Liberty view, the shift mode with
-# the tile's shift view
+# Sessions of the engine with the tile's early and late Liberty views, the
+# shift mode with the tile's shift views
 MODEL_REPORTS := $(foreach mode,func shift,$(foreach corner,ss ff,$(FLAT)/model_$(mode)_$(corner).rpt))
 model_view = $(FLAT_TILE_VIEWS)/sme_tile_$(if $(filter shift,$(1)),shift_)$(2).lib
+model_views = FLAT_TILE_LIBERTY=$(call model_view,$(1),$(2)) FLAT_TILE_LIBERTY_EARLY=$(call model_view,$(1),$(2)_early)
 
 $(foreach mode,func shift,$(foreach corner,ss ff,$(eval $(call stage,$(FLAT)/model_$(mode)_$(corner).rpt,\
-	build/sme_engine/final.v build/sme_engine/final.spef $(call model_view,$(mode),$(corner)) constraints/sme_engine_$(mode).sdc $(FLAT_SCRIPTS),\
-	$(call flat_session,model,$(mode),$(corner),$(FLAT)/model_$(mode)_$(corner),FLAT_TILE_LIBERTY=$(call model_view,$(mode),$(corner)))))))
+	build/sme_engine/final.v build/sme_engine/final.spef $(call model_view,$(mode),$(corner)) $(call model_view,$(mode),$(corner)_early) constraints/sme_engine_$(mode).sdc $(FLAT_SCRIPTS),\
+	$(call flat_session,model,$(mode),$(corner),$(FLAT)/model_$(mode)_$(corner),$(call model_views,$(mode),$(corner)))))))
 
 # Run the flat sessions side by side, then judge every report. A session
 # that fails leaves no report, which the check counts as a failure.
@@ -99,15 +100,15 @@ check-flat-timing-fault:
 	fi
 	@echo "flat fault: the check failed as expected and names $(FLAT_FAULT_TILE)"
 
-# Shift the setup arc of one tile pin by 50 ps in a copy of the SS view and
-# expect the comparison to fail on that pin of every tile and on no other
+# Shift the setup arc of one tile pin by 50 ps in a copy of the late SS view
+# and expect the comparison to fail on that pin of every tile and on no other
 check-model-flat-fault:
 	-@$(FLAT_MAKE) -k -j 2 $(FLAT)/flat_func_ss.rpt $(FLAT)/model_func_ss.rpt
 	@mkdir -p $(FLAT_FAULT)
 	tclsh flow/flat/fault_liberty.tcl $(FLAT)/flat_func_ss.pins $(FLAT)/model_func_ss.pins \
 	  $(FLAT_TILE_VIEWS)/sme_tile_ss.lib $(FLAT_FAULT)/sme_tile_ss.lib
 	@echo "model-flat fault: timing the engine with the damaged view"
-	@$(call flat_session,model,func,ss,$(FLAT_FAULT)/model_func_ss,FLAT_TILE_LIBERTY=$(FLAT_FAULT)/sme_tile_ss.lib)
+	@$(call flat_session,model,func,ss,$(FLAT_FAULT)/model_func_ss,FLAT_TILE_LIBERTY=$(FLAT_FAULT)/sme_tile_ss.lib FLAT_TILE_LIBERTY_EARLY=$(FLAT_TILE_VIEWS)/sme_tile_ss_early.lib)
 	@if tclsh flow/flat/compare.tcl $(FLAT_FAULT)/model_flat.txt func setup $(FLAT)/flat_func_ss.pins $(FLAT_FAULT)/model_func_ss.pins \
 	  > $(FLAT_FAULT)/compare.log 2>&1; then \
 	  cat $(FLAT_FAULT)/compare.log; echo "model-flat fault: the comparison passed a damaged view"; exit 1; \

@@ -6,7 +6,9 @@ ENGINE_VIEW_OPENROAD := openroad -no_init -threads $(ENGINE_VIEW_THREADS) -exit
 ENGINE_VIEW_SOURCE := ENGINE_DATABASE=$(ENGINE)/final.odb ENGINE_SPEF=$(ENGINE)/final.spef
 ENGINE_LEF ?= $(ENGINE)/sme_engine.lef
 ENGINE_LEF_LOG := $(dir $(ENGINE_LEF))abstract_lef.log
-ENGINE_VIEW_FILES := $(ENGINE_LEF) $(ENGINE)/sme_engine_ss.lib $(ENGINE)/sme_engine_tt.lib $(ENGINE)/sme_engine_ff.lib
+ENGINE_VIEW_CORNERS := ss tt ff
+ENGINE_VIEW_NAMES := $(foreach corner,$(ENGINE_VIEW_CORNERS),sme_engine_$(corner) sme_engine_shift_$(corner))
+ENGINE_VIEW_FILES := $(ENGINE_LEF) $(foreach name,$(ENGINE_VIEW_NAMES),$(ENGINE)/$(name).lib $(ENGINE)/$(name)_early.lib)
 
 .PHONY: abstract-engine handoff handoff-sdc check-handoff-sdc check-handoff-sdc-fault check-handoff-lef-fault
 
@@ -15,8 +17,18 @@ abstract-engine: $(ENGINE_VIEW_FILES)
 $(eval $(call stage,$(ENGINE_LEF),flow/sme_engine/abstract_lef.tcl $(ENGINE)/final.odb,\
 	ENGINE_DATABASE=$(ENGINE)/final.odb ENGINE_LEF=$(ENGINE_LEF) $(ENGINE_VIEW_OPENROAD) flow/sme_engine/abstract_lef.tcl > $(ENGINE_LEF_LOG) 2>&1 || { tail -20 $(ENGINE_LEF_LOG); exit 1; }))
 
-$(foreach corner,ss tt ff,$(eval $(call stage,$(ENGINE)/sme_engine_$(corner).lib,flow/sme_engine/abstract_lib.tcl flow/common/view_checks.tcl $(ENGINE_SCRIPTS) constraints/sme_engine_func.sdc $(ENGINE)/final.odb $(ENGINE)/final.spef $(TILE_VIEWS)/sme_tile_$(corner).lib,\
-	$(ENGINE_ENV) $(ENGINE_VIEW_SOURCE) ENGINE_CORNER=$(corner) $(ENGINE_VIEW_OPENROAD) flow/sme_engine/abstract_lib.tcl > $(ENGINE)/abstract_$(corner).log 2>&1 || { tail -20 $(ENGINE)/abstract_$(corner).log; exit 1; })))
+# Each session writes the early and the late view of one mode at one
+# corner, on the tile views of that mode and corner
+# $(call engine_view,MODE,NAME PART,CORNER)
+engine_view = $(call stage,$(ENGINE)/sme_engine_$(2)$(3).lib,\
+	flow/sme_engine/abstract_lib.tcl flow/common/view_tables.tcl $(ENGINE_SCRIPTS) constraints/sme_engine_$(1).sdc $(ENGINE)/final.odb $(ENGINE)/final.spef \
+	$(TILE_VIEWS)/sme_tile_$(2)$(3).lib $(TILE_VIEWS)/sme_tile_$(2)$(3)_early.lib,\
+	$(ENGINE_ENV) $(ENGINE_VIEW_SOURCE) ENGINE_CORNER=$(3) ENGINE_VIEW_MODE=$(1) $(ENGINE_VIEW_OPENROAD) flow/sme_engine/abstract_lib.tcl \
+	  > $(ENGINE)/abstract_$(2)$(3).log 2>&1 || { tail -20 $(ENGINE)/abstract_$(2)$(3).log; exit 1; })
+
+$(foreach corner,$(ENGINE_VIEW_CORNERS),$(eval $(call engine_view,func,,$(corner))))
+$(foreach corner,$(ENGINE_VIEW_CORNERS),$(eval $(call engine_view,shift,shift_,$(corner))))
+$(call view_early,$(foreach name,$(ENGINE_VIEW_NAMES),$(ENGINE)/$(name).lib))
 
 # Hand-off SDC of each level, mode and corner, with its port delays as plain
 # numbers, written from the final layout through the sign-off SDC
@@ -41,7 +53,10 @@ HANDOFF_MAKE := $(MAKE) --no-print-directory $(HANDOFF_MAKE_FLAGS)
 HANDOFF_SDC_SCRIPTS := flow/handoff/write_sdc.tcl flow/handoff/sdc_text.tcl flow/common/platform.tcl /opt/signoff/sdc.tcl
 HANDOFF_SDC_sme_tile := constraints/sme_tile.sdc constraints/sme_tile_ports.sdc
 HANDOFF_SDC_sme_engine :=
-handoff_tile_view = $(if $(filter sme_engine,$(1)),$(TILE)/sme_tile_$(2).lib)
+# The engine's SDC sessions read the tile view that sign-off reads at each
+# corner: the late view at SS and TT and the early view at FF
+handoff_tile_liberty = sme_tile_$(1)$(if $(filter ff,$(1)),_early).lib
+handoff_tile_view = $(if $(filter sme_engine,$(1)),$(TILE)/$(call handoff_tile_liberty,$(2)))
 HANDOFF_SDC_FILES := $(foreach level,$(HANDOFF_BLOCKS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	$(HANDOFF_WORK)/sdc/$(level)_$(mode)_$(corner).sdc)))
 
@@ -64,16 +79,14 @@ handoff-sdc:
 	$(HANDOFF_MAKE) -j $(HANDOFF_SESSIONS) $(HANDOFF_SDC_FILES)
 
 # Hand-off contents of each block as SOURCE:NAME:LOG, where LOG is the log
-# of the run that built the file, or - for a committed file
+# of the run that built the file, or - for a committed file. The session
+# of a late view also writes its early view.
+handoff_view = $(1):$(notdir $(1)):$(dir $(1))abstract_$(patsubst $(2)_%,%,$(basename $(notdir $(1:_early.lib=.lib)))).log
 handoff_sdc_entries = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	$(HANDOFF_WORK)/sdc/$(1)_$(mode)_$(corner).sdc:$(1)_$(mode)_$(corner).sdc:$(HANDOFF_WORK)/sdc/$(1)_$(mode)_$(corner).log))
 HANDOFF_sme_tile := \
 	$(TILE)/sme_tile.lef:sme_tile.lef:$(TILE)/abstract_lef.log \
-	$(TILE)/sme_tile_ss.lib:sme_tile_ss.lib:$(TILE)/abstract_ss.log \
-	$(TILE)/sme_tile_tt.lib:sme_tile_tt.lib:$(TILE)/abstract_tt.log \
-	$(TILE)/sme_tile_ff.lib:sme_tile_ff.lib:$(TILE)/abstract_ff.log \
-	$(TILE)/sme_tile_shift_ss.lib:sme_tile_shift_ss.lib:$(TILE)/abstract_shift_ss.log \
-	$(TILE)/sme_tile_shift_ff.lib:sme_tile_shift_ff.lib:$(TILE)/abstract_shift_ff.log \
+	$(foreach file,$(filter %.lib,$(TILE_VIEW_FILES) $(TILE_SHIFT_VIEW_FILES)),$(call handoff_view,$(file),sme_tile)) \
 	$(TILE)/final.v:sme_tile.v:build/flat/netlist_tile.log \
 	$(TILE)/final.spef:sme_tile.spef:$(TILE)/final.log \
 	$(TILE)/final.gds:sme_tile.gds:$(TILE)/gds.log \
@@ -81,9 +94,7 @@ HANDOFF_sme_tile := \
 	flow/sme_tile/pins.csv:pins.csv:-
 HANDOFF_sme_engine := \
 	$(ENGINE_LEF):sme_engine.lef:$(ENGINE_LEF_LOG) \
-	$(ENGINE)/sme_engine_ss.lib:sme_engine_ss.lib:$(ENGINE)/abstract_ss.log \
-	$(ENGINE)/sme_engine_tt.lib:sme_engine_tt.lib:$(ENGINE)/abstract_tt.log \
-	$(ENGINE)/sme_engine_ff.lib:sme_engine_ff.lib:$(ENGINE)/abstract_ff.log \
+	$(foreach file,$(filter %.lib,$(ENGINE_VIEW_FILES)),$(call handoff_view,$(file),sme_engine)) \
 	$(ENGINE)/final.v:sme_engine.v:build/flat/netlist_engine.log \
 	$(ENGINE)/final.spef:sme_engine.spef:$(ENGINE)/final.log \
 	$(ENGINE)/final.gds:sme_engine.gds:$(ENGINE)/gds.log \
@@ -109,18 +120,29 @@ endif
 define handoff_notes
 Juneberry-SME hand-off
 
-Each folder holds one hardened block: the abstract LEF, Liberty at SS, TT
-and FF, the final netlist, its extracted SPEF, the GDS, the hand-off SDC of
-each mode at each corner and the pin-order file. The tile also has Liberty
-of its shift mode at SS and FF. The engine's Liberty models the functional
-mode, with scan_en held at 0. The tile's functional Liberty leaves scan_en
-free, so that it also serves the shift mode, where it is pessimistic on
-inputs that reach a clock gate's enable.
+Each folder holds one hardened block: the abstract LEF, Liberty of each
+mode at SS, TT and FF, the final netlist, its extracted SPEF, the GDS, the
+hand-off SDC of each mode at each corner and the pin-order file. The
+engine's functional Liberty holds scan_en at 0 and its shift Liberty at 1.
+The tile's functional Liberty leaves scan_en free, so that it also serves
+the shift mode, where it is pessimistic on inputs that reach a clock
+gate's enable.
 
-The setup and hold arcs of every Liberty view are tables over the input
-transition and hold the 5% on-chip variation derate of the block's own
-paths. Derate only cell and net delays above them (set_timing_derate
--cell_delay and -net_delay), which reaches their clock to output arcs.
+Each Liberty view is a pair. NAME_early.lib holds the earliest arrival at
+each output in its clock-to-output arcs and NAME.lib the latest. Read both
+at each corner, the early view with read_liberty -min and the late view
+with -max. A tool that takes one Liberty per corner needs the late view
+where it judges setup and the early view where it judges hold. Sign-off
+reads the late view at SS and TT and the early view at FF.
+
+Every clock-to-output arc is a table over the clock pin's transition and
+the output load. Every setup and hold arc is a table over the clock pin's
+and the data pin's transition and holds the 5% on-chip variation derate of
+the block's own paths. Derate only cell and net delays above them
+(set_timing_derate -cell_delay and -net_delay), which reaches their
+clock-to-output arcs. The min and max clock tree path arcs give the
+nominal latency from the clock pin to the earliest and the latest register
+as tables over the clock pin's transition.
 
 Each SDC file stands alone and serves one mode at one corner, for example
 sme_engine_func_ss.sdc. Its port delays are plain numbers that count from
@@ -129,8 +151,8 @@ gives for each clock. The registers of the chip that drive or capture the
 block's ports (the activation buffer, the weight feeders and the APB
 master at the engine) must be clocked at that latency. Read an SDC after
 the block's netlist and SPEF, with the ASAP7 Liberty of its corner and, at
-the engine, the tile's functional Liberty of that corner, which sign-off
-also uses in both modes. The SDC propagates the clocks and asks for
+the engine, the tile's functional Liberty that sign-off reads at that
+corner, in both modes. The SDC propagates the clocks and asks for
 on-chip variation. Sign-off also times recovery, removal and clock gating
 checks. In the shift mode, scan_en is held at the loads of its buffer
 tree and the clock gates' SE pins are left free, because OpenSTA passes
@@ -201,7 +223,7 @@ handoff_check_session = mkdir -p $(dir $(5)) && rm -f $(5) && \
 	echo "handoff sdc: checking $(4), log $(5:.txt=.log)" && \
 	env CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(call handoff_corner,$(3)) CHECK_SDC=$(4) \
 	  CHECK_NETLIST=$(HANDOFF)/$(1)/$(1).v CHECK_SPEF=$(HANDOFF)/$(1)/$(1).spef \
-	  $(if $(filter sme_engine,$(1)),CHECK_TILE_LIBERTY=$(HANDOFF)/sme_tile/sme_tile_$(3).lib) \
+	  $(if $(filter sme_engine,$(1)),CHECK_TILE_LIBERTY=$(HANDOFF)/sme_tile/$(call handoff_tile_liberty,$(3))) \
 	  CHECK_REPORT=$(HANDOFF_SIGNOFF)/$(1)/report.json CHECK_OUTPUT=$(5) \
 	  $(HANDOFF_STA) flow/handoff/check_sdc.tcl > $(5:.txt=.log) 2>&1 || { tail -20 $(5:.txt=.log); exit 1; }
 

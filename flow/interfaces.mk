@@ -18,7 +18,9 @@ INTERFACES_TIME := /usr/bin/time -f 'time: %e s %M KB'
 
 # The sessions read the final netlists, extractions and tile views by path.
 # They are no prerequisites, because their stage rules would rebuild them
-# when a flow script changes, and a session always runs again.
+# when a flow script changes, and a session always runs again. Each reads
+# the tile view that sign-off reads at its corner, the late view at SS and
+# the early view at FF, because the tables are held to sign-off's figures.
 
 # One session: $(call interfaces_session,LEVEL,CORNER,OUTPUT PREFIX,EXTRA ENVIRONMENT)
 interfaces_session = rm -f $(3).txt && \
@@ -27,7 +29,7 @@ interfaces_session = rm -f $(3).txt && \
 	  INTERFACES_LEVEL=$(1) INTERFACES_CORNER=$(2) INTERFACES_OUTPUT=$(3) \
 	  INTERFACES_NETLIST=build/$(1)/final.v INTERFACES_SPEF=build/$(1)/final.spef \
 	  INTERFACES_TILE_LEF=$(INTERFACES_TILE_VIEWS)/sme_tile.lef \
-	  INTERFACES_TILE_LIBERTY=$(INTERFACES_TILE_VIEWS)/sme_tile_$(if $(filter SS,$(2)),ss,ff).lib $(4) \
+	  INTERFACES_TILE_LIBERTY=$(INTERFACES_TILE_VIEWS)/sme_tile_$(if $(filter SS,$(2)),ss,ff_early).lib $(4) \
 	$(INTERFACES_OPENROAD) flow/interfaces/timing.tcl > $(3).log 2>&1 || { cat $(3).time; tail -20 $(3).log; exit 1; }; \
 	grep -h 'worst setup' $(3).log
 

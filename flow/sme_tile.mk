@@ -48,22 +48,32 @@ $(eval $(call stage,$(TILE)/4_cts_trial.odb,flow/sme_tile/cts_trial.tcl flow/sme
 # Abstract and timing views for the engine, from the final database with
 # its extraction. A run that needs the engine before the tile is routed
 # gives TILE_ABSTRACT_SOURCE=$(TILE)/4_cts_trial.odb, whose views carry
-# placement estimates.
+# placement estimates. Each timing view session writes an early view
+# (NAME_early.lib) beside its late view (NAME.lib).
 TILE_ABSTRACT_SOURCE ?= $(TILE)/final.odb
 TILE_ABSTRACT_SPEF := $(if $(filter %/final.odb,$(TILE_ABSTRACT_SOURCE)),$(TILE)/final.spef)
-TILE_VIEW_FILES := $(TILE)/sme_tile.lef $(TILE)/sme_tile_ss.lib $(TILE)/sme_tile_tt.lib $(TILE)/sme_tile_ff.lib
+TILE_CORNERS := ss tt ff
+TILE_VIEW_FILES := $(TILE)/sme_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE)/sme_tile_$(corner).lib $(TILE)/sme_tile_$(corner)_early.lib)
+TILE_SHIFT_VIEW_FILES := $(foreach corner,$(TILE_CORNERS),$(TILE)/sme_tile_shift_$(corner).lib $(TILE)/sme_tile_shift_$(corner)_early.lib)
 
-abstract-tile: $(TILE_VIEW_FILES)
+abstract-tile: $(TILE_VIEW_FILES) $(TILE_SHIFT_VIEW_FILES)
 
 $(eval $(call stage,$(TILE)/sme_tile.lef,flow/sme_tile/abstract_lef.tcl $(TILE_ABSTRACT_SOURCE),\
 	TILE_DATABASE=$(TILE_ABSTRACT_SOURCE) $(TILE_OPENROAD) -log $(TILE)/abstract_lef.log flow/sme_tile/abstract_lef.tcl > /dev/null))
 
-$(foreach corner,ss tt ff,$(eval $(call stage,$(TILE)/sme_tile_$(corner).lib,flow/sme_tile/abstract_lib.tcl flow/common/view_checks.tcl $(TILE_COMMON) $(TILE_ABSTRACT_SOURCE) $(TILE_ABSTRACT_SPEF),\
+$(foreach corner,$(TILE_CORNERS),$(eval $(call stage,$(TILE)/sme_tile_$(corner).lib,flow/sme_tile/abstract_lib.tcl flow/common/view_tables.tcl $(TILE_COMMON) $(TILE_ABSTRACT_SOURCE) $(TILE_ABSTRACT_SPEF),\
 	TILE_DATABASE=$(TILE_ABSTRACT_SOURCE) TILE_SPEF=$(TILE_ABSTRACT_SPEF) TILE_CORNER=$(corner) $(TILE_OPENROAD) -log $(TILE)/abstract_$(corner).log flow/sme_tile/abstract_lib.tcl > /dev/null)))
 
-# Shift mode views, which the model-to-flat comparison reads in that mode
-$(foreach corner,ss ff,$(eval $(call stage,$(TILE)/sme_tile_shift_$(corner).lib,flow/sme_tile/abstract_lib.tcl flow/common/view_checks.tcl $(TILE_COMMON) constraints/sme_tile_shift.sdc $(TILE_ABSTRACT_SOURCE) $(TILE_ABSTRACT_SPEF),\
+# Shift mode views, which the model-to-flat comparison and the engine's
+# shift views read in that mode
+$(foreach corner,$(TILE_CORNERS),$(eval $(call stage,$(TILE)/sme_tile_shift_$(corner).lib,flow/sme_tile/abstract_lib.tcl flow/common/view_tables.tcl $(TILE_COMMON) constraints/sme_tile_shift.sdc $(TILE_ABSTRACT_SOURCE) $(TILE_ABSTRACT_SPEF),\
 	TILE_DATABASE=$(TILE_ABSTRACT_SOURCE) TILE_SPEF=$(TILE_ABSTRACT_SPEF) TILE_CORNER=$(corner) TILE_VIEW_MODE=shift $(TILE_OPENROAD) -log $(TILE)/abstract_shift_$(corner).log flow/sme_tile/abstract_lib.tcl > /dev/null)))
+
+# The session of each late view writes its early view first, so make
+# reaches an early view through its late view and only checks that it is there
+view_early = $(foreach view,$(1),$(eval $(view:.lib=_early.lib): $(view) ; \
+	@test -s $$@ || { echo "$$@ is missing, remove $$< to write both views again"; exit 1; }))
+$(call view_early,$(filter-out %_early.lib %.lef,$(TILE_VIEW_FILES) $(TILE_SHIFT_VIEW_FILES)))
 
 # Run the stages from the clock tree on with eight threads, pinned so that
 # the detailed router repeats its result
@@ -97,8 +107,12 @@ $(eval $(call stage,$(TILE)/5_route.odb,flow/sme_tile/route.tcl flow/common/chec
 # the detailed router's thread count.
 eco-tile: $(TILE)/6_eco.odb
 
-$(eval $(call stage,$(TILE)/6_eco.odb,flow/sme_tile/eco_extract.tcl flow/sme_tile/eco.tcl flow/common/eco.tcl flow/common/eco_retry.sh flow/common/checks.tcl $(TILE_COMMON) $(TILE)/5_route.odb,\
+# Start the ECO with the nets released on the two scan pins where the
+# detailed router stops with DRT-1231 on this layout. Found one at a time,
+# they cost a clean build two extra ECO sessions.
+$(eval $(call stage,$(TILE)/6_eco.odb,flow/sme_tile/eco_extract.tcl flow/sme_tile/eco.tcl flow/sme_tile/eco_release_pins.txt flow/common/eco.tcl flow/common/eco_retry.sh flow/common/checks.tcl $(TILE_COMMON) $(TILE)/5_route.odb,\
 	$(TILE_OPENROAD) -log $(TILE)/6_eco_extract.log flow/sme_tile/eco_extract.tcl > /dev/null && \
+	cp flow/sme_tile/eco_release_pins.txt $(TILE)/6_eco.log.release && \
 	flow/common/eco_retry.sh $(TILE)/6_eco.log $(TILE_ROUTE_OPENROAD) flow/sme_tile/eco.tcl && \
 	flow/common/log_gate.sh $(TILE)/6_eco.log))
 

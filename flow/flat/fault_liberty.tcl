@@ -73,7 +73,7 @@ if {$chosen eq ""} {
 set tiles [lsort [dict get $agreeing $chosen]]
 puts [format "fault: shifting the setup arc of %s by %.0f ps, which agrees within %.2f ps on %d tiles" $chosen $shift $best_size $best_count]
 
-# Find the setup arc of the chosen pin and shift every value in it
+# Find the setup arc of the chosen pin and shift every value of its tables
 set file [open $source_path]
 set lines [split [read $file] \n]
 close $file
@@ -96,13 +96,17 @@ for {set index [expr {$start + 1}]} {$index < [llength $lines]} {incr index} {
   if {[regexp {timing_type : setup_rising;} $line]} {
     set in_arc 1
   }
-  if {$in_arc && [regexp {^(\s*values\(")([^"]+)("\);.*)$} $line -> head numbers tail]} {
-    set values {}
-    foreach number [split $numbers ,] {
-      lappend values [format %.5f [expr {[string trim $number] + $shift}]]
+  if {$in_arc && [regexp {^(\s*values\()(.*)(\);.*)$} $line -> head rows tail]} {
+    set shifted_rows {}
+    foreach {- numbers} [regexp -all -inline {"([^"]+)"} $rows] {
+      set values {}
+      foreach number [split $numbers ,] {
+        lappend values [format %.5f [expr {[string trim $number] + $shift}]]
+      }
+      lappend shifted_rows "\"[join $values {, }]\""
+      incr shifted [llength $values]
     }
-    lset lines $index "$head[join $values ,]$tail"
-    incr shifted [llength $values]
+    lset lines $index "$head[join $shifted_rows {, }]$tail"
   }
   if {$in_arc && $depth == 0} {
     break

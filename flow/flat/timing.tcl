@@ -26,7 +26,8 @@ foreach library [corner_libraries $corner] {
 if {$view eq "flat"} {
   read_verilog $::env(FLAT_TILE_NETLIST)
 } else {
-  read_liberty $::env(FLAT_TILE_LIBERTY)
+  read_liberty -min $::env(FLAT_TILE_LIBERTY_EARLY)
+  read_liberty -max $::env(FLAT_TILE_LIBERTY)
 }
 read_verilog $::env(FLAT_ENGINE_NETLIST)
 link_design sme_engine

@@ -1,15 +1,27 @@
-# sme_engine timing view at one corner
+# sme_engine early and late timing views at one corner
 
 source [file join [file dirname [info script]] views.tcl]
-source $::env(PROJECT_ROOT)/flow/common/view_checks.tcl
+source $::env(PROJECT_ROOT)/flow/common/view_tables.tcl
 
 # Load one corner a session, because with several loaded every view gets the
 # slow corner's clock-to-output, which hides hold misses at the chip.
 set corner $::env(ENGINE_CORNER)
-set output $engine_build/sme_engine_$corner.lib
+set mode $::env(ENGINE_VIEW_MODE)
+if {$mode eq "func"} {
+  set library sme_engine_$corner
+  set tile_library sme_tile_$corner
+} elseif {$mode eq "shift"} {
+  set library sme_engine_shift_$corner
+  set tile_library sme_tile_shift_$corner
+} else {
+  error "view: unknown mode $mode"
+}
+set late $engine_build/$library.lib
+set early $engine_build/${library}_early.lib
 read_db $::env(ENGINE_DATABASE)
 read_corner_libraries [string toupper $corner]
-read_liberty $tile_views/sme_tile_$corner.lib
+read_liberty -min $tile_views/${tile_library}_early.lib
+read_liberty -max $tile_views/$tile_library.lib
 
 # Each padded tap net shares its name with a pad buffer, so the SPEF reader
 # takes the net's inner nodes for pins of that buffer and warns about each.
@@ -17,15 +29,27 @@ read_liberty $tile_views/sme_tile_$corner.lib
 suppress_message STA 1652
 read_spef $::env(ENGINE_SPEF)
 
+# OpenSTA passes no rising clock edge through an ICG whose SE is held at 1,
+# which leaves every gated register of the shift mode without a clock. Hold
+# each gate's SE at 0 and remove its enable checks instead, which leaves the
+# gate open as a high SE does. This is done before the SDC is read, so that
+# the port budgets count the gated registers too.
+if {$mode eq "shift"} {
+  foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    set_case_analysis 0 [sta::find_pin [get_full_name $gate]/SE]
+    set_disable_timing -from CLK -to ENA $gate
+  }
+}
+
 # Leave the clock ports' driver out of the view, and propagate the built tree
 set ::timing_view 1
 set ::clock_tree_built 1
 
 # Read the SDC without its input drivers. The writer would count a driver
-# into every arc, and the check tables below give each input's transition.
+# into every arc, and the tables below give each input's transition.
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
-read_sdc $::env(PROJECT_ROOT)/constraints/sme_engine_func.sdc
+read_sdc $::env(PROJECT_ROOT)/constraints/sme_engine_$mode.sdc
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 
@@ -33,9 +57,23 @@ rename sdc_set_driving_cell set_driving_cell
 report_checks -path_delay max -format end -group_path_count 3 -digits 1
 report_checks -path_delay min -format end -group_path_count 3 -digits 1
 
-# Write the scalar view, then turn its setup and hold arcs into derated
-# tables over the input transition, with each input on its own clock
-write_timing_model -library_name sme_engine_$corner -cell_name sme_engine $output.scalar
+# Latency inside each tile for the clock tree path arcs, from the tile
+# views' own tables at the transition at its clock pin
+set tile_tree [dict create \
+  min [view_read_clock_tree $tile_views/${tile_library}_early.lib clk min] \
+  max [view_read_clock_tree $tile_views/$tile_library.lib clk max]]
+proc tile_latency {side rf transition} {
+  lassign [dict get $::tile_tree $side $rf] transitions values
+  return [view_interpolate $transitions $values $transition]
+}
+set tile_clocks {}
+foreach tile [get_cells -filter "ref_name == sme_tile" *] {
+  dict set tile_clocks [get_full_name $tile]/clk tile_latency
+}
+
+# Write the scalar view, then measure the tables of both views, with each
+# input on its own clock
+write_timing_model -library_name $library -cell_name sme_engine $late.scalar
 set apb_inputs [get_ports {psel penable pwrite paddr[*] pwdata[*] presetn scan_in[10]}]
 set apb_names [lmap port $apb_inputs {get_full_name $port}]
 set core_inputs {}
@@ -45,9 +83,11 @@ foreach port [get_ports -filter "direction == input"] {
     lappend core_inputs $port
   }
 }
-set transitions {5 25 50 100 200 320}
+set clocks [get_ports {clk pclk}]
 view_launch_at_edge clk $core_inputs
 view_launch_at_edge pclk $apb_inputs
-set slacks [view_input_slack_tables [concat $core_inputs $apb_inputs] $transitions]
-view_check_tables $output.scalar $output $slacks $transitions
-file delete $output.scalar
+set slacks [view_input_slack_tables $clocks [concat $core_inputs $apb_inputs]]
+set arrivals [view_output_arrivals $clocks]
+set tree [view_clock_tree_latencies $clocks $tile_clocks]
+view_write $late.scalar $library $early $late $slacks $arrivals $tree
+file delete $late.scalar

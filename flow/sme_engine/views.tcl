@@ -5,11 +5,13 @@ source $::env(PROJECT_ROOT)/flow/common/platform.tcl
 set engine_build $::env(PROJECT_ROOT)/build/sme_engine
 set tile_views $::env(TILE_VIEWS)
 
-# Read the slow corner Liberty of the cells and the tile
+# Read the slow corner Liberty of the cells, and the tile's early view for
+# hold and late view for setup
 proc read_engine_libraries {} {
   global tile_views
   read_corner_libraries SS
-  read_liberty $tile_views/sme_tile_ss.lib
+  read_liberty -min $tile_views/sme_tile_ss_early.lib
+  read_liberty -max $tile_views/sme_tile_ss.lib
 }
 
 # Read a stage database with its libraries and functional constraints

@@ -1,23 +1,23 @@
-# sme_tile timing view at one corner
+# sme_tile early and late timing views at one corner
 
 # One corner a session, because with several loaded every view gets the
 # slow corner's clock-to-output, which hides hold misses at the engine.
 source flow/common/platform.tcl
-source flow/common/view_checks.tcl
+source flow/common/view_tables.tcl
 
 set corner $::env(TILE_CORNER)
 set mode [expr {[info exists ::env(TILE_VIEW_MODE)] ? $::env(TILE_VIEW_MODE) : "flow"}]
 if {$mode eq "flow"} {
-  set output build/sme_tile/sme_tile_$corner.lib
   set library sme_tile_$corner
   set sdc constraints/sme_tile_flow.sdc
 } elseif {$mode eq "shift"} {
-  set output build/sme_tile/sme_tile_shift_$corner.lib
   set library sme_tile_shift_$corner
   set sdc constraints/sme_tile_shift.sdc
 } else {
   error "view: unknown mode $mode"
 }
+set late build/sme_tile/$library.lib
+set early build/sme_tile/${library}_early.lib
 read_platform_lefs
 read_corner_libraries [string toupper $corner]
 read_db $::env(TILE_DATABASE)
@@ -41,7 +41,7 @@ if {[llength [get_cells -quiet clkbuf_*]] > 0} {
 }
 
 # Read the SDC without its input drivers. The writer would count a driver
-# into every arc, and the check tables below give each input's transition.
+# into every arc, and the tables below give each input's transition.
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
 read_sdc $sdc
@@ -56,12 +56,14 @@ if {[info exists ::env(TILE_SPEF)] && $::env(TILE_SPEF) ne ""} {
   estimate_parasitics -placement
 }
 
-# Write the scalar view, then turn its setup and hold arcs into derated
-# tables over the input transition. Every input of the tile is on clk.
-write_timing_model -library_name $library -cell_name sme_tile $output.scalar
+# Write the scalar view, then measure the tables of both views. Every
+# input of the tile is on clk.
+write_timing_model -library_name $library -cell_name sme_tile $late.scalar
+set clocks [get_ports clk]
 set inputs [get_ports -filter "direction == input && name != clk"]
-set transitions {5 25 50 100 200 320}
 view_launch_at_edge clk $inputs
-set slacks [view_input_slack_tables $inputs $transitions]
-view_check_tables $output.scalar $output $slacks $transitions
-file delete $output.scalar
+set slacks [view_input_slack_tables $clocks $inputs]
+set arrivals [view_output_arrivals $clocks]
+set tree [view_clock_tree_latencies $clocks]
+view_write $late.scalar $library $early $late $slacks $arrivals $tree
+file delete $late.scalar
