@@ -11,9 +11,9 @@ ENGINE_PYTHON := $(or $(PYTHON_EXE),python3)
 # RTL of the engine and the control column, package first; the tile is a hardened block
 ENGINE_RTL ?= rtl/sme_pkg.sv $(filter-out rtl/sme_pkg.sv rtl/sme_tile.sv $(wildcard rtl/sme_lane*.sv),$(sort $(wildcard rtl/*.sv)))
 
-# tile abstract and Liberty views
+# tile abstract and its early and late Liberty views
 TILE_VIEWS ?= build/sme_tile
-ENGINE_TILE_VIEWS := $(TILE_VIEWS)/sme_tile.lef $(TILE_VIEWS)/sme_tile_ss.lib
+ENGINE_TILE_VIEWS := $(TILE_VIEWS)/sme_tile.lef $(TILE_VIEWS)/sme_tile_ss.lib $(TILE_VIEWS)/sme_tile_ss_early.lib
 
 ENGINE_SCRIPTS := flow/common/platform.tcl flow/sme_engine/views.tcl
 ENGINE_ENV := PROJECT_ROOT=$(CURDIR) TILE_VIEWS=$(CURDIR)/$(TILE_VIEWS)
@@ -39,7 +39,7 @@ $(eval $(call stage,$(ENGINE)/2_floorplan.odb,$(ENGINE)/1_synth.v $(ENGINE_TILE_
 # global placement, repair and detailed placement
 place-engine: $(ENGINE)/3_place.odb
 
-$(eval $(call stage,$(ENGINE)/3_place.odb,$(ENGINE)/2_floorplan.odb $(ENGINE_TILE_VIEWS) $(ENGINE_SCRIPTS) constraints/sme_engine_func.sdc flow/sme_engine/place.tcl flow/sme_engine/boxes.tcl flow/sme_engine/picture.py flow/common/scan.tcl,\
+$(eval $(call stage,$(ENGINE)/3_place.odb,$(ENGINE)/2_floorplan.odb $(ENGINE_TILE_VIEWS) $(ENGINE_SCRIPTS) constraints/sme_engine_func.sdc flow/sme_engine/place.tcl flow/sme_engine/spares.tcl flow/sme_engine/boxes.tcl flow/sme_engine/picture.py flow/common/scan.tcl,\
 	$(ENGINE_ENV) $(ENGINE_OPENROAD) flow/sme_engine/place.tcl > $(ENGINE)/3_place.log 2>&1 || { tail -20 $(ENGINE)/3_place.log; exit 1; } && \
 	$(ENGINE_PYTHON) flow/sme_engine/picture.py $(ENGINE)/3_place_boxes.txt $(ENGINE)/place.png))
 
@@ -50,8 +50,8 @@ $(eval $(call stage,$(ENGINE)/cts_trial.rpt,$(ENGINE)/3_place.odb $(ENGINE_TILE_
 	$(ENGINE_ENV) $(ENGINE_OPENROAD) flow/sme_engine/cts_trial.tcl > $(ENGINE)/cts_trial.log 2>&1 || { tail -20 $(ENGINE)/cts_trial.log; exit 1; }))
 
 # Scripts and views of the stages after placement, which read both corners
-ENGINE_CORNER_SCRIPTS := $(ENGINE_SCRIPTS) flow/sme_engine/timing.tcl flow/common/checks.tcl flow/common/log_gate.sh
-ENGINE_CORNER_VIEWS := $(ENGINE_TILE_VIEWS) $(TILE_VIEWS)/sme_tile_ff.lib
+ENGINE_CORNER_SCRIPTS := $(ENGINE_SCRIPTS) flow/sme_engine/timing.tcl flow/common/checks.tcl flow/common/view_tables.tcl flow/common/log_gate.sh
+ENGINE_CORNER_VIEWS := $(ENGINE_TILE_VIEWS) $(TILE_VIEWS)/sme_tile_ff.lib $(TILE_VIEWS)/sme_tile_ff_early.lib
 
 .PHONY: cts-engine
 
@@ -67,7 +67,7 @@ $(eval $(call stage,$(ENGINE)/4_cts.odb,$(ENGINE)/3_place.odb $(ENGINE_CORNER_VI
 # global route with repair on the routed wires, judged before detailed route
 global-route-engine: $(ENGINE)/5_1_grt.odb
 
-$(eval $(call stage,$(ENGINE)/5_1_grt.odb,$(ENGINE)/4_cts.odb $(ENGINE_CORNER_VIEWS) $(ENGINE_CORNER_SCRIPTS) constraints/sme_engine_func.sdc flow/sme_engine/global_route.tcl,\
+$(eval $(call stage,$(ENGINE)/5_1_grt.odb,$(ENGINE)/4_cts.odb $(ENGINE_CORNER_VIEWS) $(ENGINE_CORNER_SCRIPTS) constraints/sme_engine_func.sdc flow/sme_engine/global_route.tcl flow/sme_engine/spares.tcl,\
 	$(ENGINE_ENV) $(ENGINE_OPENROAD) flow/sme_engine/global_route.tcl > $(ENGINE)/5_1_grt.log 2>&1 || { tail -20 $(ENGINE)/5_1_grt.log; exit 1; } && \
 	flow/common/log_gate.sh $(ENGINE)/5_1_grt.log))
 
@@ -87,7 +87,7 @@ $(eval $(call stage,$(ENGINE)/5_route.odb,$(ENGINE)/5_1_grt.odb $(ENGINE_SCRIPTS
 eco-engine: $(ENGINE)/6_eco2.odb
 
 # $(call engine_eco,INPUT NAME,OUTPUT NAME)
-ENGINE_ECO_SCRIPTS := $(ENGINE_CORNER_VIEWS) $(ENGINE_CORNER_SCRIPTS) constraints/sme_engine_func.sdc flow/common/eco.tcl flow/common/eco_retry.sh flow/sme_engine/eco_extract.tcl flow/sme_engine/eco.tcl
+ENGINE_ECO_SCRIPTS := $(ENGINE_CORNER_VIEWS) $(ENGINE_CORNER_SCRIPTS) constraints/sme_engine_func.sdc flow/common/eco.tcl flow/common/eco_retry.sh flow/sme_engine/eco_extract.tcl flow/sme_engine/eco.tcl flow/sme_engine/spares.tcl
 engine_eco = \
 	ENGINE_ECO_INPUT=$(1) ENGINE_ECO_NAME=$(2) $(ENGINE_ENV) $(ENGINE_OPENROAD) flow/sme_engine/eco_extract.tcl > $(ENGINE)/$(2)_extract.log 2>&1 || { tail -20 $(ENGINE)/$(2)_extract.log; exit 1; } && \
 	ENGINE_ECO_INPUT=$(1) ENGINE_ECO_NAME=$(2) $(ENGINE_ENV) flow/common/eco_retry.sh $(ENGINE)/$(2).log $(ENGINE_ROUTE_OPENROAD) flow/sme_engine/eco.tcl || { tail -20 $(ENGINE)/$(2).log; exit 1; } && \
@@ -108,10 +108,10 @@ $(eval $(call stage,$(ENGINE)/final.odb,$(ENGINE)/6_eco2.odb $(ENGINE_CORNER_VIE
 # The final stage writes the extraction beside the database
 $(ENGINE)/final.spef: $(ENGINE)/final.odb ;
 
-# GDS from the final DEF, with the tile layout once the tile build has written it
+# GDS from the final DEF with the tile layout
 gds-engine: $(ENGINE)/final.gds
 
-$(eval $(call stage,$(ENGINE)/final.gds,$(ENGINE)/final.odb $(TILE_VIEWS)/sme_tile.lef $(wildcard $(TILE_VIEWS)/final.gds) flow/common/gds.sh,\
+$(eval $(call stage,$(ENGINE)/final.gds,$(ENGINE)/final.odb $(TILE_VIEWS)/sme_tile.lef $(TILE_VIEWS)/final.gds flow/common/gds.sh,\
 	flow/common/gds.sh sme_engine $(ENGINE) 8 sme_tile $(TILE_VIEWS) > $(ENGINE)/gds.log 2>&1 || { tail -20 $(ENGINE)/gds.log; exit 1; }))
 
 # Timing in scan shift of each stage after placement

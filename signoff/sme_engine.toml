@@ -4,9 +4,14 @@ include = "signoff/sme_engine.limits.toml"
 design = "designs/sme_engine.json"
 patience = 4
 
+# Stage whose database the layout checks read. A run before routing gives
+# -D stage=4_cts or -D stage=5_1_grt to hold the netlist checks to that stage.
+[vars]
+stage = "final"
+
 [files]
 synth = "build/sme_engine/1_synth.v"
-odb = "build/sme_engine/final.odb"
+odb = "build/sme_engine/$stage.odb"
 gds = "build/sme_engine/final.gds"
 
 # modes
@@ -18,12 +23,16 @@ sdc = ["constraints/sme_engine_func.sdc"]
 name = "shift"
 sdc = ["constraints/sme_engine_shift.sdc"]
 
-# the hardened tile, from its own build
+# The hardened tile, from its own build. Sign-off takes one Liberty for
+# each corner, and each tile view comes as an early and a late file. Setup
+# is judged at SS and hold at FF, so the slow and typical corners take the
+# late view, with the latest clock-to-output arrivals, and the fast corner
+# the early view, with the earliest.
 [[macro]]
 name = "sme_tile"
 lef = "build/sme_tile/sme_tile.lef"
 gds = "build/sme_tile/final.gds"
-lib = { slow = "build/sme_tile/sme_tile_ss.lib", typical = "build/sme_tile/sme_tile_tt.lib", fast = "build/sme_tile/sme_tile_ff.lib" }
+lib = { slow = "build/sme_tile/sme_tile_ss.lib", typical = "build/sme_tile/sme_tile_tt.lib", fast = "build/sme_tile/sme_tile_ff_early.lib" }
 
 # scan flops are swapped in, the control column chains stitched and the
 # turn-around flops put in on the placed database

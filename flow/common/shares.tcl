@@ -11,11 +11,16 @@ read_db $database
 set block [ord::get_db_block]
 
 # Count cells, leaving out taps, fill, decap and hard blocks
+# Spare cells are counted apart, so that they neither dilute the hold
+# buffer share nor the SLVT share.
 set cells 0
 set area 0.0
 set slvt 0
 set hold_area 0.0
 set hold_cells 0
+set spare_cells 0
+set spare_area 0.0
+set spare_kinds {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
@@ -23,6 +28,12 @@ foreach inst [$block getInsts] {
     continue
   }
   set cell_area [expr {[$master getWidth] * [$master getHeight] / double([$block getDbUnitsPerMicron]) ** 2}]
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_cells
+    set spare_area [expr {$spare_area + $cell_area}]
+    dict incr spare_kinds [regsub {_ASAP7_75t_\w+$} $name {}]
+    continue
+  }
   incr cells
   set area [expr {$area + $cell_area}]
   if {[string match *_ASAP7_75t_SL $name]} {
@@ -34,6 +45,13 @@ foreach inst [$block getInsts] {
     incr hold_cells
     set hold_area [expr {$hold_area + $cell_area}]
   }
+}
+
+if {$spare_cells > 0} {
+  puts [format "%s spare cells, not counted: %d cells, %.1f um2 (%s)" $level $spare_cells $spare_area \
+    [join [lmap {kind count} $spare_kinds {format "%d %s" $count $kind}] {, }]]
+} else {
+  puts "$level spare cells: none"
 }
 
 # Judge both shares against the specification's limits

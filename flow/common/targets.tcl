@@ -559,6 +559,8 @@ if {$level eq "engine"} {
   set outside {}
   set strip_logic {}
   set places {}
+  set spares {}
+  set stray_spares {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       continue
@@ -575,6 +577,15 @@ if {$level eq "engine"} {
     }
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+    # Count the spare cells apart from the design's own
+    if {[string match spare_* [$inst getName]]} {
+      lappend spares $inst
+      if {$x >= $tiles_west} {
+        lappend stray_spares "[$inst getName] outside the control column"
+      }
+      continue
+    }
     if {$x < $tiles_west} {
       dict incr places "control column"
     } elseif {$x > $tiles_east} {
@@ -606,6 +617,43 @@ if {$level eq "engine"} {
       list 1 [join $counts {, }]
     } else {
       list 0 "[llength $outside] outside the core ([some $outside]), [llength $over_tile] over a tile, [llength $strip_logic] other than buffers and taps in the outer strips ([some $strip_logic])"
+    }
+  }
+
+  # Spare cells, each in the control column with every input tied and every
+  # output open, and the gates and tie cells dont_touch
+  check "spare cells" {
+    set wrong $stray_spares
+    set kinds {}
+    set area 0.0
+    foreach inst $spares {
+      set master [$inst getMaster]
+      dict incr kinds [regsub {_ASAP7_75t_\w+$} [$master getName] {}]
+      set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) ** 2}]
+      if {![$master isSequential] && ![$inst isDoNotTouch]} {
+        lappend wrong "[$inst getName] not dont_touch"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && ![string match TIE* [$master getName]]} {
+          lappend wrong "[$inst getName] drives [$net getName]"
+        }
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
+          set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+          if {$driver eq "NULL" || ![string match spare_*_tie [[$driver getInst] getName]]} {
+            lappend wrong "[$inst getName]/[[$iterm getMTerm] getName] not tied"
+          }
+        }
+      }
+    }
+    set figure [format "%d spare cells, %.1f um2 (%s), counted apart from the cells above" [llength $spares] $area \
+      [join [lmap {kind count} $kinds {format "%d %s" $count $kind}] {, }]]
+    if {[llength $spares] > 0 && [llength $wrong] == 0} {
+      list 1 "$figure, all in the control column, tied and open"
+    } elseif {[llength $spares] == 0} {
+      list 0 "no spare cells"
+    } else {
+      list 0 "[llength $wrong] wrong [some $wrong] of $figure"
     }
   }
 
@@ -803,12 +851,13 @@ if {$level eq "engine"} {
       }
     }
   }
+  # Leave out the spare flops, which belong to no chain and have a check of their own
   set turn_flops {}
   set column_flops {}
   foreach flop [level_flops] {
     if {[string match scan_turn_* [$flop getName]]} {
       lappend turn_flops $flop
-    } else {
+    } elseif {![string match spare_* [$flop getName]]} {
       lappend column_flops $flop
     }
   }

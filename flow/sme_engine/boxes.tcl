@@ -16,6 +16,8 @@ proc write_boxes {path} {
       set kind tile
     } elseif {[string match clock_* [$inst getName]]} {
       set kind clock
+    } elseif {[string match spare_* [$inst getName]]} {
+      set kind spare
     } elseif {[$master isSequential]} {
       set kind flop
     } elseif {[regexp {^(BUF|INV|HB)} $name]} {

@@ -18,7 +18,7 @@ set pad_buffer BUFx2_ASAP7_75t_L
 set control_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set control_root_buffer BUFx16f_ASAP7_75t_L
 set balance_buffer BUFx4_ASAP7_75t_L
-set turn_buffer BUFx8_ASAP7_75t_L
+set turn_buffer BUFx12f_ASAP7_75t_L
 
 # Clock wire estimate and tree plan
 source [file join [file dirname [info script]] clock_plan.tcl]
@@ -133,8 +133,11 @@ tree_node clock_node $root_net $root_x $columns
 
 # Clock the scan turn-around flops from the input of the column 7 tap
 # A branch of their own keeps the tap's load, and so the tile clock pins,
-# as balanced as before. A buffer in the east end feeds one buffer for
-# each row's four flops, which keeps their clock slew low.
+# as balanced as before. In the east end a small buffer takes the padding,
+# and a tap buffer behind it drives the long wire to one tap buffer for
+# each row's four flops. The tree estimates every clock wire as the spine,
+# at more than twice the capacitance that these isolated nets are
+# extracted with, so weak drivers there had come out 25 ps early.
 set east_column [lindex $columns end]
 set east_tile_edge 0
 foreach inst [$block getInsts] {
@@ -149,10 +152,11 @@ foreach iterm $turn_pins {
 }
 set turn_source [[[$block findInst clock_tap_c$east_column] findITerm A] getNet]
 set turn_net [clock_buffer clock_turn $balance_buffer [expr {$east_tile_edge + 3.0}] $middle_y $turn_source]
+set turn_drive_net [clock_buffer clock_turn_drive $turn_buffer [expr {$east_tile_edge + 4.0}] $middle_y $turn_net]
 set turn_registers {}
 dict for {row pins} $turn_rows {
   set y [list_mean [lmap iterm $pins {centre [[$iterm getInst] getBBox] y}]]
-  set row_net [clock_buffer clock_turn_r$row $turn_buffer [expr {$east_tile_edge + 3.0}] $y $turn_net]
+  set row_net [clock_buffer clock_turn_r$row $turn_buffer [expr {$east_tile_edge + 3.0}] $y $turn_drive_net]
   foreach iterm $pins {
     $iterm connect $row_net
     lappend turn_registers [[$iterm getInst] getName]

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] timing.tcl]
 source $::env(PROJECT_ROOT)/flow/common/eco.tcl
+source [file join [file dirname [info script]] spares.tcl]
 
 # The extractor names inner nodes of the padded tap nets like pins, which
 # the SPEF reader warns about.
@@ -114,6 +115,7 @@ check_placement -verbose
 # parasitics here, and the final stage extracts the whole layout again.
 report_engine_cells $block
 report_tile_timing "eco"
+check_spares $block $eco_name
 puts "eco: $violations violations after detailed route"
 write_db_atomic $engine_build/$eco_name.odb
 

@@ -1,11 +1,22 @@
 # sme_engine global routing
 
 source [file join [file dirname [info script]] timing.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 read_engine_corners $engine_build/4_cts.odb
 set block [ord::get_db_block]
 estimate_parasitics -placement
 read_engine_constraints
+
+# Hold every spare cell from here on
+# The clock tree stage needs the spare flops free to move their clock pins
+# onto the tree, so they become dont_touch only once it is built.
+check_spares $block "clock tree"
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 
 # Route signals on M2 to M7 and the clock on M5 to M7
 # M1 holds the cell pins and rails, and M8 and M9 hold the power mesh. The
@@ -50,5 +61,6 @@ report_engine_clock "global route after repair"
 report_engine_cells $block
 report_checks -path_delay max -format end -group_path_count 10 -digits 1
 report_checks -path_delay min -format end -group_path_count 10 -digits 1
+check_spares $block "global route"
 
 write_db_atomic $engine_build/5_1_grt.odb

@@ -15,6 +15,7 @@ colours = {
     "flop": (0x1f4fbf, 0x1f4fbf),
     "buffer": (0xe08000, 0xe08000),
     "clock": (0xd01010, 0xd01010),
+    "spare": (0xc000c0, 0xc000c0),
 }
 
 layout = db.Layout()

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] views.tcl]
 source [file join [file dirname [info script]] boxes.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 source $::env(PROJECT_ROOT)/flow/common/scan.tcl
 
 read_engine_stage $engine_build/2_floorplan.odb
@@ -149,6 +150,61 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Spare cells for metal-only fixes
+# They are added after the chains are stitched, so the check above passes
+# over their scan flops, which belong to no chain and hold SI and SE low.
+set column_cells [llength [$control_group getInsts]]
+set kit_cells [expr {[dict size $spare_kit] + 1}]
+set spare_target [expr {round(0.02 * $column_cells)}]
+set clusters [expr {int(ceil(double($spare_target) / $kit_cells))}]
+puts "spares: control column holds $column_cells cells after global placement, 2% is $spare_target spare cells"
+
+# Find the placed centre of each unit that gets a cluster of its own
+set spare_units {
+  requantizer_r0 {g_requantizer[0].u_requantizer/}
+  requantizer_r1 {g_requantizer[1].u_requantizer/}
+  sequencer u_sequencer/
+  apb_regs u_apb_regs/
+  result_fifo u_result_fifo/
+}
+set unit_points {}
+foreach inst [$control_group getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  dict for {unit prefix} $spare_units {
+    if {[string first $prefix $name] == 0} {
+      dict lappend unit_points $unit [list [scan::center $inst x] [scan::center $inst y]]
+    }
+  }
+}
+set spare_points {}
+dict for {unit prefix} $spare_units {
+  if {![dict exists $unit_points $unit]} {
+    error "place: no placed cell of $prefix for its spare cluster"
+  }
+  set points [dict get $unit_points $unit]
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points])}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points])}]
+  dict set spare_points $unit [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]]
+}
+
+# Spread the other clusters evenly along the middle of the column
+set spread [expr {max(0, $clusters - [dict size $spare_units])}]
+set column_x [ord::dbu_to_microns [expr {([$core xMin] + $tiles_west - $halo) / 2}]]
+for {set index 0} {$index < $spread} {incr index} {
+  set y [expr {[ord::dbu_to_microns [$core yMin]] + ($index + 0.5) * [ord::dbu_to_microns [$core dy]] / $spread}]
+  dict set spare_points column_$index [list $column_x $y]
+}
+
+# Add the clusters and record their count for the later stages
+set spare_cells 0
+dict for {cluster point} $spare_points {
+  incr spare_cells [llength [spare_cluster $block $control_group $cluster {*}$point]]
+  puts [format "spares: cluster %s at %.2f %.2f um" $cluster {*}$point]
+}
+odb::dbIntProperty_create $block spare_cells $spare_cells
+puts [format "spares: %d clusters of %d cells, %d spare cells, %.2f%% of the column's %d cells" \
+  [dict size $spare_points] $kit_cells $spare_cells [expr {100.0 * $spare_cells / $column_cells}] $column_cells]
+
 # Port buffers and electrical repair
 estimate_parasitics -placement
 buffer_ports
@@ -168,6 +224,40 @@ join_control_fence
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 check_placement -verbose
+
+# Report the fill of the column and the spare clusters as placed
+check_spares $block placement
+set column_area 0.0
+set spare_area 0.0
+set spare_kinds {}
+foreach inst [$control_group getInsts] {
+  set master [$inst getMaster]
+  set size [expr {double([$master getWidth]) * [$master getHeight]}]
+  set column_area [expr {$column_area + $size}]
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $size}]
+    dict incr spare_kinds [$master getName]
+  }
+}
+set micron_area [expr {double([$block getDbUnitsPerMicron]) ** 2}]
+puts [format "place: control column holds %d cells, %.1f um2 in %.1f%% of its fence, %.1f%% without the spares" \
+  [llength [$control_group getInsts]] [expr {$column_area / $micron_area}] [expr {100 * $column_area / $region_area}] \
+  [expr {100 * ($column_area - $spare_area) / $region_area}]]
+puts [format "spares: %d cells, %.1f um2, %.2f%% of the column's cells" $spare_cells [expr {$spare_area / $micron_area}] \
+  [expr {100.0 * $spare_cells / [llength [$control_group getInsts]]}]]
+dict for {master count} $spare_kinds {
+  puts "spares: $count $master"
+}
+dict for {cluster point} $spare_points {
+  set reach 0.0
+  foreach inst [$block getInsts] {
+    if {[string match spare_${cluster}_* [$inst getName]]} {
+      set distance [expr {abs([ord::dbu_to_microns [scan::center $inst x]] - [lindex $point 0]) + abs([ord::dbu_to_microns [scan::center $inst y]] - [lindex $point 1])}]
+      set reach [expr {max($reach, $distance)}]
+    }
+  }
+  puts [format "spares: cluster %s within %.2f um of %.2f %.2f um" $cluster $reach {*}$point]
+}
 
 # Report timing at the slow corner
 estimate_parasitics -placement

@@ -2,18 +2,23 @@
 
 source [file join [file dirname [info script]] views.tcl]
 source $::env(PROJECT_ROOT)/flow/common/checks.tcl
+source $::env(PROJECT_ROOT)/flow/common/view_tables.tcl
 
 # The FF Liberty gives a few RVT cells arcs that the SS Liberty lacks, and
 # the timer warns once for each.
 suppress_message STA 1111
 
-# Read a stage database with the slow and fast corners and the tile views
+# Read a stage database with the slow and fast corners and the tile views,
+# the early view for hold and the late view for setup at each corner
 proc read_engine_corners {database} {
   global tile_views
   read_db $database
   read_corner_libraries {SS FF}
-  read_liberty -corner SS $tile_views/sme_tile_ss.lib
-  read_liberty -corner FF $tile_views/sme_tile_ff.lib
+  foreach corner {SS FF} {
+    set name [string tolower $corner]
+    read_liberty -corner $corner -min $tile_views/sme_tile_${name}_early.lib
+    read_liberty -corner $corner -max $tile_views/sme_tile_$name.lib
+  }
   set_platform_rc
   set_platform_dont_use
 }
@@ -24,20 +29,34 @@ proc read_engine_constraints {} {
   read_sdc $::env(PROJECT_ROOT)/constraints/sme_engine_func.sdc
 }
 
-# Latency inside the tile from its clock pin to its registers, from the
-# clock tree path arcs of the tile's Liberty view at one corner
+# Nominal clock latency inside the tile, from its clock pin to its earliest
+# (min) and its latest (max) register at one corner. The tile views give
+# both as tables over the clock pin's transition, which are read here at the
+# lowest and the highest rising transition of the tile clock pins.
 proc tile_internal_latency {corner} {
   global tile_views
-  set file [open $tile_views/sme_tile_[string tolower $corner].lib]
-  set text [read $file]
-  close $file
-  set found {}
-  foreach side {min max} {
-    set pattern [string map [list SIDE $side] {timing_type : SIDE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)}]
-    if {![regexp $pattern $text -> value]} {
-      error "timing: no ${side}_clock_tree_path in the $corner tile view"
+  set name [string tolower $corner]
+  set tables [dict create \
+    min [view_read_clock_tree $tile_views/sme_tile_${name}_early.lib clk min] \
+    max [view_read_clock_tree $tile_views/sme_tile_$name.lib clk max]]
+  set scenes [list [sta::find_scene $corner]]
+  sta::worst_slack_cmd max
+  set transitions {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set vertex [lindex [[sta::find_pin [$inst getName]/clk] vertices] 0]
+      foreach side {min max} {
+        lappend transitions [$vertex slew_scenes_string rise $scenes $side 0 3]
+      }
     }
-    dict set found $side $value
+  }
+  if {[llength $transitions] == 0} {
+    error "timing: no tile clock pin found"
+  }
+  set found {}
+  foreach side {min max} transition [list [tcl::mathfunc::min {*}$transitions] [tcl::mathfunc::max {*}$transitions]] {
+    lassign [dict get $tables $side rise] index values
+    dict set found $side [format %.2f [view_interpolate $index $values $transition]]
   }
   return $found
 }
@@ -109,16 +128,21 @@ proc report_engine_clock {label} {
 }
 
 # Print the engine's own cells and the share of hold buffers in their area,
-# leaving out the tiles, taps and fill
+# leaving out the tiles, taps, fill and spare cells
 proc report_engine_cells {block} {
   set cells 0
   set slvt 0
   set area 0.0
   set hold_area 0.0
+  set spares 0
   set scale [expr {pow([$block getDbUnitsPerMicron], 2)}]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} {
+      continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+      incr spares
       continue
     }
     set size [expr {[$master getWidth] * [$master getHeight] / $scale}]
@@ -131,6 +155,6 @@ proc report_engine_cells {block} {
       set hold_area [expr {$hold_area + $size}]
     }
   }
-  puts [format "cells: %d engine cells %.1f um2, hold buffers %.1f um2 (%.2f%%), SLVT %d cells (%.2f%%)" \
-    $cells $area $hold_area [expr {100.0 * $hold_area / $area}] $slvt [expr {100.0 * $slvt / $cells}]]
+  puts [format "cells: %d engine cells %.1f um2, hold buffers %.1f um2 (%.2f%%), SLVT %d cells (%.2f%%), %d spare cells apart" \
+    $cells $area $hold_area [expr {100.0 * $hold_area / $area}] $slvt [expr {100.0 * $slvt / $cells}] $spares]
 }

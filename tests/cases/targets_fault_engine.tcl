@@ -1,4 +1,4 @@
-# Engine database with a turned tile, a stray weight port and a stray turn-around flop
+# Engine database with a turned tile, a stray weight port, a stray turn-around flop and two damaged spare cells
 
 read_db $::env(TARGETS_DATABASE)
 set block [ord::get_db_block]
@@ -44,6 +44,40 @@ set x [expr {[[[$block findInst u_tile_r0_c7] getBBox] xMin] - round(6.0 * $dbu)
 $flop setLocation $x [[$flop getBBox] yMin]
 puts "fault: moved scan_turn_r0_2 to x [expr {$x / double($dbu)}] um, west of u_tile_r0_c7"
 lappend faults scan_turn_r0_2
+
+# Move the first spare NAND2 into the channel west of column 2
+set spare NULL
+foreach inst [$block getInsts] {
+  if {[string match spare_*_nand2_* [$inst getName]]} {
+    set spare $inst
+    break
+  }
+}
+if {$spare eq "NULL"} {
+  error "fault: the engine has no spare NAND2"
+}
+set tile_box [[$block findInst u_tile_r0_c2] getBBox]
+set x [expr {[$tile_box xMin] - round(6.0 * $dbu)}]
+$spare setLocation $x [expr {([$tile_box yMin] + [$tile_box yMax]) / 2}]
+puts "fault: moved [$spare getName] to x [expr {$x / double($dbu)}] um, west of u_tile_r0_c2"
+lappend faults [$spare getName]
+
+# Free the first spare NOR2 and take one input off its tie cell
+set spare NULL
+foreach inst [$block getInsts] {
+  if {[string match spare_*_nor2_* [$inst getName]]} {
+    set spare $inst
+    break
+  }
+}
+if {$spare eq "NULL"} {
+  error "fault: the engine has no spare NOR2"
+}
+$spare setDoNotTouch 0
+[[$spare findITerm A] getNet] setDoNotTouch 0
+[$spare findITerm A] disconnect
+puts "fault: [$spare getName] is no longer dont_touch and its A input is open"
+lappend faults [$spare getName]
 
 # Write the damaged copy and the names that the check must report
 write_db $::env(TARGETS_DAMAGED)
