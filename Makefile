@@ -16,6 +16,7 @@ include flow/stage.mk
 -include flow/flat.mk
 -include flow/interfaces.mk
 -include flow/handoff.mk
+-include flow/engine_view.mk
 
 .PHONY: help
 help:
@@ -89,9 +90,10 @@ signoff-engine: build/sme_engine/final.gds $(TILE_VIEW_FILES)
 after-signoff:
 	$(MAKE) -j1 -k handoff check-handoff-sdc check-handoff-sdc-fault report-interfaces report-interfaces-fault
 
-# Run the checks one after another, also under make -j: flat-timing and
-# check-model-flat each start a sub-make on the same flat sessions, which
-# run side by side inside it
+# Run the checks one after another, also under make -j: flat-timing,
+# check-model-flat and check-engine-view each start a sub-make on their
+# sessions, which run side by side inside it
 own-checks: build/sme_tile/final.odb build/sme_engine/final.odb
 	$(MAKE) -j1 -k check-targets check-shares sims check-targets-fault check-shares-fault sims-fault \
-	  flat-timing check-model-flat check-clock check-flat-timing-fault check-model-flat-fault check-clock-fault
+	  flat-timing check-model-flat check-clock check-flat-timing-fault check-model-flat-fault check-clock-fault \
+	  check-engine-view check-engine-view-fault
