@@ -279,6 +279,15 @@ corner named. A dash means that the stage reached does not give the figure.
      - 0
      - 0
      - 3,572 um2 of engine cells
+   * - Release 1.1 working build, engine
+     - engine
+     - GDS, working build with early and late views, spare cells and the new turn-around branch (slack from sign-off)
+     - +34.3
+     - 0
+     - +0.6 (FF)
+     - 0
+     - 0
+     - 3,584 um2 of engine cells and 37.5 um2 of spares
 
 Records:
 
@@ -294,5 +303,6 @@ Records:
 - *Tile views with derated check tables* (tile_views.rst): the tile's Liberty views against flat timing, and the engine built again on the new views.
 - *Clean-checkout make signoff* (clean_signoff.rst): both levels built and signed off from a fresh clone at one commit, and why the engine's layout differs from the working build.
 - *Release 1.0* (release_1_0.rst): the scan turn-around flops, the engine's layout repeated in two environments, the release run of both levels, the cause of the turn-around branch's early clock and the worst path of each interface group.
+- *Release 1.1 working build* (release_1_1.rst): early and late views against flat timing, the engine's views against its netlists, the turn-around branch's new drivers, the spare cells, the tile ECO in one session, the tile's DRC windows and the mutant draw.
 
 Pictures of the placed and routed tile and engine are in img/.

@@ -1,18 +1,18 @@
 name,figure,value
 sme_engine,bench_pass_cycles,64
-sme_engine,cell_area_um2,3572.04
+sme_engine,cell_area_um2,3621.47
 sme_engine,core_area_um2,149348
 sme_engine,die_area_um2,151415
 sme_engine,excepted_endpoints,208
 sme_engine,exceptions,18
-sme_engine,hold_slack_ns,0.004727
+sme_engine,hold_slack_ns,0.000632
 sme_engine,max_delays_ns,1
 sme_engine,period_ns,1
-sme_engine,power_mw,228.051
-sme_engine,setup_slack_ns,0.05135
+sme_engine,power_mw,228.187
+sme_engine,setup_slack_ns,0.034301
 sme_engine,synth_cells,15264
-sme_engine,timed_endpoints,32339
-sme_engine,wire_length_um,160747
+sme_engine,timed_endpoints,32355
+sme_engine,wire_length_um,161622
 sme_tile,bench_pass_cycles,64
 sme_tile,cell_area_um2,3816.2
 sme_tile,core_area_um2,6841.59
