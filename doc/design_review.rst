@@ -7,7 +7,8 @@ recomputing its budgets. Each row below is a fault that was shown with a failing
 case. The specification now contains each fix, and the last column
 names the test or run that must show it. The scan turn-around flops that the
 engine gained after the RTL freeze were reviewed in the same way, and rows T1 to
-T6 hold those findings.
+T6 hold those findings. Rows V1 to V8 come from reading release 1.0 as a chip
+team would, and release 1.1 holds their fixes.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -232,3 +233,68 @@ T6 hold those findings.
      - Minor
      - The notes give what it captures and its place in each chain.
      - Integration notes
+   * - V1
+     - Each clock-to-output arc of the tile's views carried the latest arrival
+       only, which served the hold analysis too. Hold across a tile boundary
+       read up to 15.7 ps optimistic against flat timing on the scan hops and
+       15.0 ps on the reset hop (release 1.0, ``make check-model-flat``).
+     - Serious
+     - Each corner has an early and a late view. The early view's
+       clock-to-output arcs hold the earliest arrival, and you read it with
+       ``read_liberty -min``.
+     - ``make check-model-flat`` (hold at most 2 ps optimistic)
+   * - V2
+     - The views were timed from an ideal edge at the clock pin, so the
+       tile's own latency read 133.3 ps at SS where the engine's 35 ps clock
+       transition gives about 140 ps. A check at a tile pin read up to 7.5 ps
+       optimistic on hold at an 80 ps clock transition, and the engine's clock
+       tree padded the turn-around flops to the low figure.
+     - Serious
+     - Check, clock-to-output and clock tree path arcs are tables over the
+       clock pin's transition.
+     - ``make check-model-flat``, ``make check-engine-view``
+   * - V3
+     - No run compared the engine's own views with its timing, although the
+       chip is timed against them, and the engine had no ``shift`` view.
+     - Serious
+     - Early and late engine views for ``func`` and ``shift`` at SS, TT and FF,
+       and a check that times the engine as its view and as its netlists with
+       the hand-off SDC's budgets.
+     - ``make check-engine-view`` and its fault run
+   * - V4
+     - The turn-around flops came out 33 ps before the earliest tile register
+       and set the block skew to 89.4 ps against 100 ps. Their branch had
+       small drivers on two long nets, which the tree estimated at more than
+       twice their extracted capacitance, and it was padded to the view's
+       latency at an ideal clock edge.
+     - Minor
+     - Tap buffers drive the branch's long nets, and the target reads the
+       view's latency at the tile pins' clock transition.
+     - ``make check-clock``
+   * - V5
+     - The control column held no spare cell, so a late fix there could not
+       be made in metal alone.
+     - Minor
+     - A field of spare flops and gates, about 2% of the column's cells, in
+       clusters beside the requantizers, the sequencer, the APB registers and
+       the result FIFO and along the column.
+     - Floorplan and scan target check (spare cells)
+   * - V6
+     - Two sign-off runs of the same design drew different engine mutants (95%
+       with one survivor, then 90% with two), and no document said why.
+     - Minor
+     - The verification plan states what the draw depends on and lists every
+       survivor with its reason and the test that kills it.
+     - Verification plan, both sign-offs
+   * - V7
+     - Sign-off DRC checks a sample of windows (the engine 304 of 1,520, the
+       tile 36 of 80), and the README said only that no marker was found.
+     - Minor
+     - Further draws with other seeds, and the windows covered are stated.
+     - DRC runs with ``--seed``
+   * - V8
+     - In a clean build the tile ECO stopped twice on DRT-1231 at two scan
+       pins and ran two extra sessions, about a third of the tile's build.
+     - Minor
+     - The ECO starts with the nets on those two pins released.
+     - Clean tile build, one ECO session, same final DEF

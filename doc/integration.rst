@@ -11,7 +11,8 @@ tile's weight stream enters on the north or south edge right above or below its
 tile, and the clock enters at the northeast corner, where your clock spine ends.
 
 The measured figures in these notes come from the release 1.0 layout of the
-tile and the engine, and each names the run that made it.
+tile and the engine unless they name the working build of release 1.1, and each
+names the run that made it.
 
 
 Hand-off views
@@ -36,8 +37,9 @@ Hand-off views
      - Final Verilog netlist with scan stitched
    * - Liberty
      - Tile, engine
-     - Functional models at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF
-       (0.77 V, 0 C), and shift mode models of the tile at SS and FF
+     - Functional and shift mode models at SS (0.63 V, 100 C), TT (0.7 V,
+       25 C) and FF (0.77 V, 0 C), each as an early and a late view (see What
+       the timing views model)
    * - SPEF
      - Tile, engine
      - Parasitics extracted from the final layout, one file that serves every
@@ -62,7 +64,8 @@ sign-off. It fails on a file that differs from sign-off by more than 2 ps, and
 ``make signoff`` runs it. In the release run of release 1.0 every one of the
 12 files read without a warning and matched sign-off within 0.01 ps. Read an SDC after
 the block's netlist and SPEF, with the ASAP7 Liberty of its corner and, at the
-engine, the tile's functional Liberty of that corner.
+engine, the tile's functional Liberty that sign-off reads at that corner (the
+late view at SS and TT, the early view at FF).
 
 
 Pins and port budgets
@@ -546,13 +549,34 @@ In functional operation you hold ``scan_en`` at 0, and ``scan_out`` is then 0.
 The constraints come in two modes, ``func`` for functional operation and at-speed
 capture, and ``shift`` for scan shift. ``scan_en`` is a static mode pin in both.
 ``func`` holds it at 0 and ``shift`` at 1 by case analysis, so no path from it is
-timed, and no run reports the delay of its buffer tree. Change ``scan_en`` only
+timed. Its buffer tree takes up to 2.49 ns at SS and 1.80 ns at FF to reach the
+farthest scan flop (see The engine's views against its timing). Change ``scan_en`` only
 while the clocks run at the shift rate or are stopped, never between at-speed
 capture pulses, and leave a whole 10 ns shift period before the next clock edge.
 The tile's flow builds the tile's part of the tree to that rate. In the
 ``shift`` SDC the constant is held at the loads of the ``scan_en`` buffer tree,
 and the clock gates' SE pins are left free, because OpenSTA passes no rising edge
 through the kit's clock gate when its SE is held at 1.
+
+
+Spare cells
+===========
+
+The engine carries 306 spare cells in 18 clusters of 17 in the control column (see the specification, Spare
+cells). One cluster stands beside each requantizer, the pass sequencer, the APB
+registers and the output FIFO, and 13 more are spread along the column every
+15.2 um. Each cell is named ``spare_CLUSTER_CELL``, its inputs are on the tie
+net ``spare_CLUSTER_low`` and its outputs are open. For a metal-only fix you
+take the inputs of the cells that you need off the tie net, connect them and
+the outputs to the design's nets and route the changed nets again, so the base
+layers stay as delivered. In OpenROAD you must first clear dont_touch on each
+changed cell and tie net (``setDoNotTouch 0``), because the database refuses to
+reconnect a dont_touch cell. A spare flip-flop is already clocked from the
+column's ungated branches, so you change only its D input and its output. It is
+in no scan chain, and your pattern tool sees it as a scan flop with SE and SI
+tied low. The spares take 37.5 um2, and the floorplan check
+(``make check-targets``) counts them apart from the design's cells (working build
+of release 1.1).
 
 
 What the timing views model
@@ -572,31 +596,67 @@ What the timing views model
      - ``scan_en`` left free, so the clock gates' enable checks stay in
    * - Tile, shift
      - ``shift``
-     - SS, FF
-     - ``scan_en`` held at 1, clock gates held open as in flat timing
-   * - Engine
-     - ``func`` only
      - SS, TT, FF
-     - ``scan_en`` held at 0. No shift view exists.
+     - ``scan_en`` held at 1, clock gates held open as in flat timing
+   * - Engine, functional
+     - ``func``
+     - SS, TT, FF
+     - ``scan_en`` held at 0
+   * - Engine, shift
+     - ``shift``
+     - SS, TT, FF
+     - ``scan_en`` held at 1, clock gates held open as in flat timing
+
+Each view is a pair of files, an early view such as ``sme_engine_ff_early.lib``
+and a late view such as ``sme_engine_ff.lib``. They differ only in their
+clock-to-output arcs, where the early view gives each output its earliest
+arrival and the late view its latest. Read both at each corner, the early view
+for the minimum analysis and the late view for the maximum:
+
+.. code-block:: tcl
+
+   read_liberty -corner SS -min sme_engine_ss_early.lib
+   read_liberty -corner SS -max sme_engine_ss.lib
+   read_liberty -corner FF -min sme_engine_ff_early.lib
+   read_liberty -corner FF -max sme_engine_ff.lib
+
+Hold is then timed with the earliest launch from the block and setup with the
+latest. If your tool takes one Liberty per corner, give it the late view where
+you judge setup and the early view where you judge hold. The engine's own
+sign-off does this with the tile, with the late views at SS and TT and the early
+view at FF. Its hold check at SS therefore reads the tile's outputs at their
+latest arrival. On the routed tile the SS view session reports that arrival
+12.1 to 32.9 ps after the earliest, at nominal delay, so hold at SS across the
+tile's outputs reads optimistic by up to that much.
+
+Every clock-to-output arc is a table over the transition at the clock pin and
+the output load, and every setup and hold arc a table over the transition at the
+clock pin and at the data pin. The clock pin's axis runs from 5 to 120 ps and
+the data pin's from 5 to 320 ps. The transition that your clock tree gives at
+the clock pin therefore moves the launch and the capture inside the block as it
+does in the block's own timing. The clock tree path arcs give the nominal
+latency from the clock pin to the earliest (``min_clock_tree_path``) and the
+latest register (``max_clock_tree_path``) as tables over the same axis, and
+``report_clock_latency -include_internal_latency`` reads them at your
+transition.
 
 Each view holds the 5% OCV derate of the block's own paths in its setup and hold
-arcs, which are tables over the input transition up to 320 ps. Apply your derate
-to cell and net delays only (``set_timing_derate -cell_delay`` and
-``-net_delay``), so that it reaches the views' clock-to-output arcs and not their
-checks again. The tile's functional views are pessimistic in ``shift`` on inputs
-that reach a clock gate's enable (34.5 ps on ``wgt_valid``, see the run record
-*Tile views with derated check tables*), and its shift views leave those checks
-out. Time the engine in ``shift`` with its netlist, SPEF and shift SDC.
+arcs. Its clock-to-output arcs are nominal. Apply your derate to cell and net
+delays only (``set_timing_derate -cell_delay`` and ``-net_delay``), so that it
+reaches the clock-to-output arcs and not the checks again. The tile's
+functional views are pessimistic in ``shift`` on inputs that reach a clock
+gate's enable (34.5 ps on ``wgt_valid``, see the run record *Tile views with
+derated check tables*), and its shift views leave those checks out.
 
-Each clock-to-output arc of a view carries one value, which serves the min and
-the max analysis alike. Hold across a tile boundary therefore reads optimistic
-with the tile's views. ``make check-model-flat`` times the engine once with the
-tile's views and once flat with both netlists, and compares the slack at every
-tile pin. On release 1.0 it gave these differences, the view's slack less the
-flat slack over both modes on all 16 instances, so a positive figure means the
-view is optimistic.
+``make check-model-flat`` times the engine once with the tile's views and once
+flat with both netlists, and compares the slack at every tile pin. On the
+working build of release 1.1 it gave these differences, the view's slack less
+the flat slack over both modes on all 16 instances, so a positive figure means
+the view is optimistic. On release 1.0, whose views gave the latest arrival to
+the minimum analysis too and were timed from an ideal clock edge, hold had read
+up to 15.7 ps optimistic on the scan hops.
 
-.. list-table:: Tile views against flat timing (ps)
+.. list-table:: Tile views against flat timing, release 1.1 working build (ps)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -604,31 +664,26 @@ view is optimistic.
      - Setup at SS
      - Hold at FF
    * - Window hops (``win_*``)
-     - -2.8 to +1.3
-     - +1.0 to +9.8
+     - +0.5 to +2.9
+     - -0.8 to +0.7
    * - Reset hop (``rst_in``, ``rst_out``)
-     - -2.7 to +1.3
-     - +1.1 to +15.0
+     - +0.8 to +2.0
+     - -0.6 to +0.6
    * - Drain hops (``drain_*``)
-     - +0.8 to +4.6
-     - +5.7 to +8.4
+     - -0.7 to +1.1
+     - -0.2 to +0.9
    * - Scan hops between tiles
-     - -2.7 to +4.5
-     - +1.0 to +15.7
+     - -0.8 to +2.5
+     - -0.9 to +1.0
    * - Scan turn-around at column 7
-     - -2.7 to +3.9
-     - +1.8 to +7.6
+     - -0.9 to +1.4
+     - -0.1 to +1.0
    * - Weight inputs (``wgt_*``)
-     - -3.0 to -2.5
-     - +1.5 to +1.8
+     - +1.0 to +1.5
+     - -0.4 to -0.1
 
-Inside the engine the tile's 50 ps hold margin on its hop inputs covers this
-(see The tile on its own). Where you time a path across a tile boundary with the
-tile's views, leave at least the optimism of that pin group as extra hold
-margin. The engine's views are written the same way, and no run has compared
-them with the engine's flat or sign-off timing. Where your hold margin at the
-engine's outputs is small, time that boundary with the engine's netlist and
-SPEF.
+Hold through the tile's views is therefore never more than 1.0 ps optimistic,
+and you need no extra hold margin for the views at a tile boundary.
 
 A Liberty view cannot carry clock reconvergence pessimism removal inside the
 block, so a path that leaves a tile and returns into the same tile is timed
@@ -638,6 +693,94 @@ scan output and scan input of each column 7 tile. The turn-around hop therefore
 ends at the engine's flop, and the worst setup difference on any tile pin is
 4.55 ps, over 10,620 pins in ``func`` and 10,628 in ``shift``
 (``make check-model-flat`` on release 1.0).
+
+
+The engine's views against its timing
+=====================================
+
+``make check-engine-view`` times the engine against the hand-off SDC of each
+mode and corner twice. One run places the engine's early and late views alone
+in a wrapper netlist whose ports carry the view's pin names. The other reads the
+engine's final netlist with the 16 tile netlists and the extraction of both
+levels. Both runs take the SDC's port delays, drivers, loads, clocks and
+exceptions. The check compares the slack at all 5,648 engine ports, setup at SS
+and hold at FF, in ``func`` and ``shift``, and fails when a port differs by more
+than 20 ps, when the view's hold slack exceeds the netlist's by more than 2 ps,
+or when a port has a path in one run only. It writes every port with both
+slacks to ``build/engine_view/engine_view.txt``. The ``shift`` SDC holds
+``scan_en`` at the loads of its buffer tree, which the view has no pins for, so
+the view run leaves out those four ``set_case_analysis`` commands.
+
+The check fails on the working build of release 1.1. The figures are the view's
+slack less the netlist's, so a positive figure means the view is optimistic.
+
+.. list-table:: Engine views against the engine's timing, release 1.1 working build (ps)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Ports
+     - Setup at SS
+     - Hold at FF
+   * - Weight inputs (5,392)
+     - +2.2 to +2.5, up to +34.8 in ``shift``
+     - -0.2 to 0.0
+   * - Stream inputs (130)
+     - +0.8 to +1.3
+     - +0.2 to +0.4
+   * - APB inputs (47)
+     - +2.3 to +2.6, up to +47.1 in ``shift``
+     - -0.1 to +0.1
+   * - ``scan_in`` (11)
+     - +1.1 to +3.7
+     - -0.7 to +0.3
+   * - Stream outputs (20)
+     - -36.4 to -30.6
+     - +13.0 to +14.3
+   * - APB outputs (34)
+     - -36.5 to -35.9
+     - +13.5 to +14.8
+   * - ``scan_out`` (11, ``shift`` only)
+     - -36.4 to -29.3
+     - +12.9 to +14.9
+   * - ``rst_n``, ``presetn``
+     - +98.4 and +490.9
+     - no hold check
+
+The figures are the same in both modes unless the table says otherwise.
+Every output of both clocks leaves the view 13.5 to 14.9 ps later than the
+netlist at FF and about 36 ps later at SS, and the cause is not found yet.
+Until it is, time the engine's outputs in hold with the engine's netlist and
+SPEF, or add 15 ps of hold margin at them where you use the views. The resets
+are bounded in the SDC by ``set_max_delay -ignore_clock_latency``, which a
+Liberty setup arc cannot carry, so the view counts the engine's clock latency
+against them. Time ``rst_n`` and ``presetn`` with the netlist, or give them the
+SDC's bound as a maximum delay in your own constraints. In ``shift`` the inputs
+that reach a clock gate's enable read up to 47.1 ps better in the view, because
+the shift view leaves out the gates' enable checks, which a high ``scan_en``
+makes void, while the netlist run keeps them. That difference lies in the
+check's netlist run, not in the view.
+
+The netlist run also measures the ``scan_en`` tree with the mode's case
+analysis removed, from the port through the SDC's BUFx4 to every SE pin of the
+55,876 scan flops, derated as the SDC asks.
+
+.. list-table:: Delay of the ``scan_en`` tree, release 1.1 working build (ps)
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Corner
+     - First SE pin, early
+     - Last SE pin, late
+   * - SS
+     - 40.7
+     - 2,491.5
+   * - FF
+     - 21.5
+     - 1,797.6
+
+The first pin is a flop of the result FIFO and the last is in tile
+``u_tile_r0_c7`` at the east end. A change of ``scan_en`` therefore reaches
+every scan flop within a quarter of the 10 ns shift period.
 
 
 The tile on its own

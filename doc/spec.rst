@@ -19,7 +19,11 @@ Interface. The Integration notes cover hand-off views, pins and what the chip mu
 provide.
 
 Release 1.0 of the design stands on commit 7106cc6. Its figures come from the
-release sign-off recorded in the run record *Release 1.0*.
+release sign-off recorded in the run record *Release 1.0*. Release 1.1 adds early
+and late timing views, a check of the engine's views, the turn-around clock
+branch and spare cells in the control column. Its figures come from its working
+build (run record *Release 1.1 working build*), and its release run has not run
+yet.
 
 
 Function and pass protocol
@@ -463,18 +467,22 @@ alone. The cost is one shift cycle and one inversion more on chains 0 to 7.
 
 Each turn-around flop is placed in the east end beside its two column 7 pins.
 The flops take their clock from the input of the column 7 tap through a branch
-of their own, a buffer in the east end and one buffer for each row's four flops,
-so the tile clock pins stay balanced and the clock slew stays low. The clock
-tree pads that branch to the latency of the earliest column 7 tile register at
-SS on its own estimate, and the flops take the clock ahead of most tile
-registers, where the tile's port paths leave hold margin both into and out of
-the tile. On the routed layout of release 1.0 they come out 33 ps ahead of the
-earliest tile register, so they set the block skew (89.4 ps at SS against the
-100 ps limit), and hold across them is 52 to 64 ps at FF with no hold buffer.
-The tree's estimate gives the branch's two long nets more than twice their
-extracted wire capacitance, and its target takes the tile view's early
-register latency, where the clock check reads late arrivals. The figures
-and the stage-by-stage comparison are in the run record *Release 1.0*.
+of their own, so the tile clock pins stay balanced. In the east end a small
+buffer takes the branch's padding, and a tap buffer (BUFx12f) behind it drives
+the long net to one tap buffer for each row's four flops, which keeps the clock
+slew low and the branch's delay nearly independent of its wire capacitance. The
+clock tree pads the branch to the latency of the earliest column 7 tile
+register at SS on its own estimate, the tile pin's arrival plus the tile view's
+``min_clock_tree_path`` read at the pin's clock transition (see Timing views).
+The flops then take the clock ahead of most tile registers, where the tile's
+port paths leave hold margin both into and out of the tile. On the working build
+of release 1.1 they come out 17.5 ps ahead of the earliest column 7 tile register
+and 8.6 ps ahead of the block's earliest tile register, which makes the block
+skew 65.8 ps at SS against the 100 ps limit. Hold across them is 35 to 69 ps at
+FF with no hold buffer. The tree still estimates the branch's short nets and
+padding buffers at the spine's wire capacitance, which leaves the branch about
+18 ps earlier against the tile pins after routing than on the estimate. The
+figures are in the run record *Release 1.1 working build*.
 
 In functional mode the flops capture the tile's scan outputs and drive only the
 tile's scan inputs, which the tile ignores while ``scan_en`` is 0, so the
@@ -689,6 +697,123 @@ Tiles route on M1 to M6 and carry their power straps up to M6. The top routes
 signals on M1 to M7, reaches the tiles' M6 grid with M7 straps, and has an M8 and
 M9 mesh for power. The engine's pins are listed in Integration notes, Pins.
 
+Spare cells
+-----------
+
+The control column holds a field of spare cells, so that a late fix in the
+column can be made in metal alone. The placement script adds them after global placement, once the scan chains are
+stitched, and the detailed placer legalizes them inside the control column
+fence with the rest of the column. The field holds 2% of the column's cells as
+counted after global placement, in clusters of 17 cells. One tie cell in each
+cluster holds every input of the cluster low, and every output is left open.
+
+.. list-table:: Spare cells
+   :header-rows: 1
+   :widths: 28 36 18 18
+
+   * - Cell
+     - Master
+     - In a cluster
+     - In the field
+   * - Scan flip-flop
+     - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - 36
+   * - NAND2
+     - ``NAND2x1_ASAP7_75t_L``
+     - 3
+     - 54
+   * - NOR2
+     - ``NOR2x1_ASAP7_75t_L``
+     - 3
+     - 54
+   * - AOI21
+     - ``AOI21x1_ASAP7_75t_L``
+     - 1
+     - 18
+   * - OAI21
+     - ``OAI21x1_ASAP7_75t_L``
+     - 1
+     - 18
+   * - AOI22
+     - ``AOI22x1_ASAP7_75t_L``
+     - 1
+     - 18
+   * - OAI22
+     - ``OAI22x1_ASAP7_75t_L``
+     - 1
+     - 18
+   * - Inverter
+     - ``INVx2_ASAP7_75t_L``
+     - 2
+     - 36
+   * - Buffer
+     - ``BUFx2_ASAP7_75t_L``
+     - 2
+     - 36
+   * - Tie low
+     - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - 18
+   * - All
+     -
+     - 17
+     - 306
+
+The spare flip-flops are scan flops of the column's own kind, with D, SE and SI
+tied low, so they belong to no scan chain. Their clock pin is on ``clk``, and
+the clock tree puts them with the column's other ungated registers. Each cell is
+named ``spare_CLUSTER_CELL`` (``spare_sequencer_nand2_1``, for example), and the
+tie net of a cluster is ``spare_CLUSTER_low``.
+
+Five clusters stand at the placed centre of the cells of a unit, which the
+script finds by instance name after global placement. The other 13 are spread
+along the middle of the column, one every 15.2 um.
+
+.. list-table:: Spare clusters
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Cluster
+     - Beside
+     - Centre (um)
+   * - ``requantizer_r0``
+     - Requantizer of row 0
+     - 15.7, 163.6
+   * - ``requantizer_r1``
+     - Requantizer of row 1
+     - 13.9, 118.0
+   * - ``sequencer``
+     - Pass sequencer
+     - 7.4, 171.1
+   * - ``apb_regs``
+     - APB registers
+     - 3.1, 158.7
+   * - ``result_fifo``
+     - Output FIFO
+     - 13.0, 46.2
+   * - ``column_0`` to ``column_12``
+     - Middle of the column
+     - 13.1, from 8.7 to 190.6
+
+The centres count from the die's lower left corner. The detailed placer puts
+every cell of a cluster near its centre. Every spare cell belongs to the
+control column group, so the detailed placer keeps it inside the fence. The tie
+cells, the gates and the tie nets are dont_touch from placement on, so that
+repair and the ECO rounds neither resize, buffer nor remove them. The spare
+flip-flops stay free until the clock tree is built, because the tree moves every register's clock
+pin onto its branch, and they are dont_touch from global routing on. The
+placement, global routing and ECO stages stop unless every spare cell is still
+there, tied and open, and global routing checks the clock tree's database
+before it starts.
+
+The floorplan checks (``make check-targets``) and the share checks (``make
+check-shares``) count the spare cells apart from the design's own and print
+them on a line of their own, so no figure that is compared with a target
+counts a spare cell. The field takes 37.5 um2, about 1% of the column's cell
+area, and every cluster lies within 1.8 um of its centre on the working build
+of release 1.1.
+
 
 Clock tree
 ==========
@@ -808,6 +933,47 @@ design, so the tile carries that 50 ps hold margin on every input that a
 neighbouring tile drives, as a min input delay of -0.05 ns. This covers the
 window and reset hops as well as the drain and scan hops, so the top pads none
 of the 132 window and reset bits on its 14 hops.
+
+
+Timing views
+============
+
+The engine is placed, its clock tree is built and its routes are repaired with
+the tile as a Liberty model, and the chip times the engine the same way. Each
+level's views are written from its final layout and extraction at SS, TT and FF,
+in ``func`` and in ``shift``, one corner a session. OpenSTA's
+``write_timing_model`` gives each view its pins and arcs, and the flow then times
+the block again and writes every arc as a table.
+
+Each view is a pair of files. The early view (``sme_tile_ff_early.lib``) gives
+each output the earliest arrival from the clock pin, and the late view
+(``sme_tile_ff.lib``) the latest. The two differ even at nominal delay, because
+the kit's Liberty gives each input pin a capacitance range, and the timer loads
+early paths with its low end and late paths with its high end. A single value,
+as ``write_timing_model`` writes it, is the latest arrival, and it made hold
+across a tile boundary read optimistic. You read the early view with
+``read_liberty -min`` and the late view with ``-max`` at each corner.
+
+The tile's registers see the clock after its own tree, whose delay grows with
+the transition that the engine's tree gives the tile's clock pin, while
+``write_timing_model`` times the block from an ideal edge. A later clock inside
+the tile delays its launch, which is its clock-to-output arcs, and its capture,
+which is its setup and hold arcs, by the same amount. On a hop between two tiles
+whose clock pins see the same transition the two cancel, but where a tile meets
+a register of the engine they do not. Every clock-to-output arc is therefore a
+table over the clock pin's transition and the output load, and every setup and
+hold arc a table over the clock pin's transition and the data pin's transition.
+The clock transitions run from 5 to 120 ps and the data transitions from 5 to
+320 ps, which covers the engine's longest window nets.
+
+The engine's constraints derate cell and net delays, which reaches the
+clock-to-output arcs, so those hold nominal delays. No derate reaches a check
+arc, so each setup and hold table holds the block's own 5% derate, early on the
+data path and late on the capture clock for hold and the reverse for setup. The
+minimum and maximum clock tree path arcs hold the nominal latency from the clock
+pin to the earliest and the latest register, also as tables over the clock
+transition. The engine's clock tree reads them at the transition of the tile
+clock pins to place the tile registers (see Clock tree).
 
 
 Other budgets
