@@ -153,8 +153,13 @@ In ``func`` every input is within 3.7 ps, and on hold none reads more than
 0.4 ps optimistic. Every output in both clock domains reads 12.9 to 14.9 ps later
 in the view than in the netlist at FF, and up to 36.5 ps later at SS, which is
 optimistic on hold and pessimistic on setup. The offset is the same for every output of both clocks,
-and its cause is not found yet. At FF the early view gives ``win_ready`` 438 ps
-after the clock pin at nominal delay, and the netlist 425 ps. The two resets are
+and its cause is not found yet. At FF the early view's table gives ``win_ready``
+about 438 ps after the clock pin at nominal delay, at the 8 ps clock transition
+and 10.2 fF load of the check. The netlist gives 423.4 ps from the engine's
+clock pin, and so does a session that reads the engine as the view writer does
+(423.6 ps), so the measurement agrees with the netlist and the offset enters
+where the writer turns its measurements into the table. The tile's views, written by
+the same procedures, show no such offset at the tile's outputs. The two resets are
 bounded by ``set_max_delay -ignore_clock_latency``, which a Liberty setup arc
 cannot carry, so the view counts the engine's clock latency against them
 (98.4 and 490.9 ps). In ``shift`` the inputs that reach a clock gate's enable
