@@ -159,7 +159,12 @@ and 10.2 fF load of the check. The netlist gives 423.4 ps from the engine's
 clock pin, and so does a session that reads the engine as the view writer does
 (423.6 ps), so the measurement agrees with the netlist and the offset enters
 where the writer turns its measurements into the table. The tile's views, written by
-the same procedures, show no such offset at the tile's outputs. The two resets are
+the same procedures, show no such offset at the tile's outputs. One lead was
+found and not followed to the end: in such a session ``set_load 0`` and
+``set_load 1`` on ``win_ready`` left its load at the SDC's 10.2 fF, while
+``set_load 30`` took effect. The writer sets the port loads aside, and
+``view_output_arrivals`` relies on ``set_load 0`` to time its arrivals under
+the same load. The two resets are
 bounded by ``set_max_delay -ignore_clock_latency``, which a Liberty setup arc
 cannot carry, so the view counts the engine's clock latency against them
 (98.4 and 490.9 ps). In ``shift`` the inputs that reach a clock gate's enable
