@@ -45,13 +45,20 @@ if {$mode eq "shift"} {
 set ::timing_view 1
 set ::clock_tree_built 1
 
-# Read the SDC without its input drivers. The writer would count a driver
-# into every arc, and the tables below give each input's transition.
+# Read the SDC without its input drivers and output loads. The writer
+# would count a driver into every arc, and the tables below give each
+# input's transition and each output's load. The writer sets the loads
+# aside, but a later set_load 0 did not lower the SDC's 10 fF here, which
+# timed every output 13 to 36 ps late in both views.
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
+rename set_load sdc_set_load
+proc set_load {args} {}
 read_sdc $::env(PROJECT_ROOT)/constraints/sme_engine_$mode.sdc
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
+rename set_load {}
+rename sdc_set_load set_load
 
 # worst paths at this corner
 report_checks -path_delay max -format end -group_path_count 3 -digits 1
