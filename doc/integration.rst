@@ -711,8 +711,9 @@ slacks to ``build/engine_view/engine_view.txt``. The ``shift`` SDC holds
 ``scan_en`` at the loads of its buffer tree, which the view has no pins for, so
 the view run leaves out those four ``set_case_analysis`` commands.
 
-The check fails on the working build of release 1.1. The figures are the view's
-slack less the netlist's, so a positive figure means the view is optimistic.
+The check fails on the working build of release 1.1, on the two resets and on
+26 inputs in ``shift``. The figures are the view's slack less the netlist's, so a
+positive figure means the view is optimistic.
 
 .. list-table:: Engine views against the engine's timing, release 1.1 working build (ps)
    :header-rows: 1
@@ -734,31 +735,29 @@ slack less the netlist's, so a positive figure means the view is optimistic.
      - +1.1 to +3.7
      - -0.7 to +0.3
    * - Stream outputs (20)
-     - -36.4 to -30.6
-     - +13.0 to +14.3
+     - +0.2 to +0.6
+     - -0.1 to +0.2
    * - APB outputs (34)
-     - -36.5 to -35.9
-     - +13.5 to +14.8
+     - 0.0 to +0.4
+     - +0.4 to +0.7
    * - ``scan_out`` (11, ``shift`` only)
-     - -36.4 to -29.3
-     - +12.9 to +14.9
+     - -0.1 to +1.3
+     - -0.4 to +0.7
    * - ``rst_n``, ``presetn``
      - +98.4 and +490.9
      - no hold check
 
-The figures are the same in both modes unless the table says otherwise.
-Every output of both clocks leaves the view 13.5 to 14.9 ps later than the
-netlist at FF and about 36 ps later at SS, and the cause is not found yet.
-Until it is, time the engine's outputs in hold with the engine's netlist and
-SPEF, or add 15 ps of hold margin at them where you use the views. The resets
-are bounded in the SDC by ``set_max_delay -ignore_clock_latency``, which a
-Liberty setup arc cannot carry, so the view counts the engine's clock latency
+The figures are the same in both modes unless the table says otherwise. The
+resets are bounded in the SDC by ``set_max_delay -ignore_clock_latency``, which
+a Liberty setup arc cannot carry, so the view counts the engine's clock latency
 against them. Time ``rst_n`` and ``presetn`` with the netlist, or give them the
-SDC's bound as a maximum delay in your own constraints. In ``shift`` the inputs
-that reach a clock gate's enable read up to 47.1 ps better in the view, because
-the shift view leaves out the gates' enable checks, which a high ``scan_en``
-makes void, while the netlist run keeps them. That difference lies in the
-check's netlist run, not in the view.
+SDC's bound as a maximum delay in your own constraints. In ``shift`` the 26
+inputs that reach a clock gate's enable read up to 47.1 ps better in the view,
+because the shift view leaves out the gates' enable checks, which a high
+``scan_en`` makes void, while the check's netlist run keeps them. That
+difference lies in the check, not in the view. Every other port is within
+3.7 ps, and on hold no port reads more than 0.7 ps optimistic, so you can time
+the engine's data ports with its views.
 
 The netlist run also measures the ``scan_en`` tree with the mode's case
 analysis removed, from the port through the SDC's BUFx4 to every SE pin of the

@@ -137,40 +137,50 @@ The engine's views against its timing
 ``make check-engine-view`` is new. It times the engine against each hand-off
 SDC twice, once as its early and late views in a one-cell wrapper and once as
 its netlist with the 16 tile netlists and both extractions, and compares the
-slack at all 5,648 engine ports. It fails on the working build:
+slack at all 5,648 engine ports.
+
+Its first run failed on every output of both clocks, which left the views
+12.9 to 14.9 ps later than the netlist at FF and up to 36.5 ps later at SS,
+optimistic on hold and pessimistic on setup:
 
 .. code-block:: text
 
-   weight_in  worst wgt_data[2709] real 12.75 view 12.54 difference -0.21 ps (5392 ok)
    apb_out    worst pready real 81.41 view 96.25 difference +14.84 ps (34 optimistic)
    stream_out worst win_ready real 75.14 view 89.45 difference +14.31 ps (20 optimistic)
    FAIL func hold: 54 ports fail
-   apb_out    worst pslverr real 5766.11 view 5729.64 difference -36.47 ps (34 over)
-   reset_in   worst rst_n real 947.72 view 1438.57 difference +490.85 ps (2 over)
-   FAIL func setup: 56 ports fail
 
-In ``func`` every input is within 3.7 ps, and on hold none reads more than
-0.4 ps optimistic. Every output in both clock domains reads 12.9 to 14.9 ps later
-in the view than in the netlist at FF, and up to 36.5 ps later at SS, which is
-optimistic on hold and pessimistic on setup. The offset is the same for every output of both clocks,
-and its cause is not found yet. At FF the early view's table gives ``win_ready``
-about 438 ps after the clock pin at nominal delay, at the 8 ps clock transition
-and 10.2 fF load of the check. The netlist gives 423.4 ps from the engine's
-clock pin, and so does a session that reads the engine as the view writer does
-(423.6 ps), so the measurement agrees with the netlist and the offset enters
-where the writer turns its measurements into the table. The tile's views, written by
-the same procedures, show no such offset at the tile's outputs. One lead was
-found and not followed to the end: in such a session ``set_load 0`` and
-``set_load 1`` on ``win_ready`` left its load at the SDC's 10.2 fF, while
-``set_load 30`` took effect. The writer sets the port loads aside, and
-``view_output_arrivals`` relies on ``set_load 0`` to time its arrivals under
-the same load. The two resets are
-bounded by ``set_max_delay -ignore_clock_latency``, which a Liberty setup arc
-cannot carry, so the view counts the engine's clock latency against them
-(98.4 and 490.9 ps). In ``shift`` the inputs that reach a clock gate's enable
-read up to 47.1 ps better in the view, because the check's netlist run keeps the
-gates' enable checks, which the shift view leaves out as a high ``scan_en``
-makes them void. That last count lies in the check, not in the view. The
+At FF the early view's table gave ``win_ready`` about 438 ps after the clock
+pin at the check's 8 ps clock transition and 10.2 fF load, while the netlist and
+a session that reads the engine as the view writer does both gave 423.5 ps. In
+that session ``set_load 0`` and ``set_load 1`` on ``win_ready`` left its load at
+the SDC's 10.2 fF, while ``set_load 30`` took effect. The writer sets the port
+loads aside, and the table procedures relied on ``set_load 0`` to time the
+arrivals under the same load, so every output's delay into 10 fF was counted
+twice. The engine's view session now reads its SDC without ``set_load``, as it
+already read it without ``set_driving_cell``. A trial view at FF then gave
+``win_ready`` 423.0 ps, and the engine's 12 views were written again on the same
+layout. The tile's views, written by the same procedures, show no such offset at
+the tile's pins (model-to-flat above), and were left as they are, because they
+feed the engine's build.
+
+The check then gives:
+
+.. code-block:: text
+
+   apb_out    worst pslverr real 77.78 view 78.48 difference +0.70 ps (34 ok)
+   stream_out worst res_data[4] real 55.79 view 55.95 difference +0.16 ps (20 ok)
+   over func setup rst_n (reset_in) real 947.72 view 1438.57 difference 490.85
+   FAIL func setup: 2 ports fail
+   FAIL shift setup: 28 ports fail
+
+Hold passes on every port in both modes, no port more than 0.7 ps optimistic.
+It still fails on two counts. The two resets are bounded by ``set_max_delay
+-ignore_clock_latency``, which a Liberty setup arc cannot carry, so the view
+counts the engine's clock latency against them (98.4 and 490.9 ps). In ``shift``
+the 26 inputs that reach a clock gate's enable read up to 47.1 ps better in the
+view, because the check's netlist run keeps the gates' enable checks, which the
+shift view leaves out as a high ``scan_en`` makes them void. That last count
+lies in the check, not in the view. Every other port is within 3.7 ps. The
 check stays in ``make signoff`` and stands in ``signoff/pending`` with these
 figures. Its fault run, which lowers the hold arc of ``paddr[2]`` by 25 ps in a
 copy of the early FF view, fails on that port alone as it should.
@@ -339,14 +349,25 @@ Mutants
 -------
 
 The sign-off tool draws its mutants from the text of the RTL and from
-``--seed`` alone. Eight runs that each changed one condition (cores, output
+``--seed`` alone. Eight runs in clones without a build folder, each changing one condition (cores, output
 folder, a clone of 7106cc6, the clock, the environment, file dates, the locked
 limits, CPU affinity) drew the same 53 mutants and gave the same verdicts:
 engine 100% of 30 and 90% of 20 in control logic, with two survivors, and the
 release 1.0 commit gives the same. The release 1.0 run had reported 95% with one
 survivor, and its reports were not kept, so the cause of that difference is not
-known. doc/verification.rst lists the survivors, why each lives, and the tile
-bench test that kills the ``stage2_valid`` reset value at the tile pins.
+known from those runs. In this build folder, with both layouts built, the
+engine's whole sign-off and two ``--only`` runs of the mutants check (one with
+the tile's sign-off report moved away) each set mutant 96 (the reset value of
+``stage2_valid`` in a tile lane) aside as a change of scan mode only, and gave
+95% with one survivor:
+
+.. code-block:: text
+
+   note: control: set aside by rule, without proof, and redrawn: 96, 99, 106. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+   note: survivor 109 (control): rtl/sme_pass_tracker.sv:46: u_core_reset_sync.u_sync.stage2 stuck at 1 as the condition of 'if (reset) begin', in the logic of u_pass_tracker.valid_delay
+
+doc/verification.rst lists the survivors, why each lives, and the tile bench
+test that kills the ``stage2_valid`` reset value at the tile pins.
 
 Not run
 -------

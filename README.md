@@ -18,7 +18,7 @@ Release 1.1 is in progress. It writes early and late timing views that are never
 | Engine routed timing, `shift` | setup and hold met at SS and FF | setup +693.8 ps at SS, hold +0.6 ps at FF | setup +690.5 ps, hold +4.7 ps | engine sign-off |
 | Flat timing of both netlists | met in both modes at SS and FF | `func` setup +33.0 ps, hold +0.6 ps; `shift` setup +693.8 ps, hold +0.6 ps | `func` +51.4 / +4.2 ps | `make flat-timing` |
 | Tile view against flat timing | within 20 ps on every tile pin; hold at most 2 ps optimistic | setup within 2.9 ps, hold at most 1.0 ps optimistic, on 10,620 pins (`func`) and 10,628 (`shift`) | setup 4.6 ps, hold 15.7 ps optimistic | `make check-model-flat` |
-| Engine view against the engine's timing | within 20 ps on every port; hold at most 2 ps optimistic | **missed**: outputs 12.9 to 14.9 ps optimistic on hold at FF and up to 36.5 ps pessimistic on setup at SS, resets 490.9 ps optimistic on setup; inputs within 3.7 ps in `func` | not checked | `make check-engine-view` |
+| Engine view against the engine's timing | within 20 ps on every port; hold at most 2 ps optimistic | **missed** on the two resets (up to 490.9 ps optimistic on setup) and on 26 gated inputs in `shift` (up to 47.1 ps, a fault of the check); every other port within 3.7 ps, hold at most 0.7 ps optimistic | not checked | `make check-engine-view` |
 | Tile clock latency | 120 to 200 ps at SS | 146.9 to 165.1 ps in each of the 16 tiles | the same | `make check-clock` |
 | Insertion delay | at most 595 ps | 554.8 ps at SS | 554.0 ps | `make check-clock` |
 | Block skew | at most 100 ps | 65.8 ps at SS, still set by the turn-around flops | 89.4 ps | `make check-clock` |
@@ -39,16 +39,16 @@ Release 1.1 is in progress. It writes early and late timing views that are never
 
 Closed in release 1.0: the specification and reference model, the RTL at full size with `LANES = 7`, the testbench, constraints for `func` and `shift` at both levels, both levels routed to GDS and signed off with the release bars, flat timing, the model-to-flat comparison, the clock, share, floorplan and scan checks, the reset, latency and scan shift simulations, the interface timing report and the hand-off package with stand-alone SDCs.
 
-Done in the release 1.1 working build: early and late views of both levels in both modes at SS, TT and FF, hold through the tile's views at most 1.0 ps optimistic, the engine's views checked against its netlists, the `scan_en` tree measured (up to 2.49 ns at SS), the turn-around branch driven by tap buffers (skew 65.8 ps), 306 spare cells, a tile ECO that routes in one session, and 74 of the tile's 80 DRC windows drawn without a marker. The tile's release sign-off passed on this build (SIGNOFF PASS, 28 checks).
+Done in the release 1.1 working build: early and late views of both levels in both modes at SS, TT and FF, hold through the tile's views at most 1.0 ps optimistic, the engine's views checked against its netlists (every data port within 3.7 ps), the `scan_en` tree measured (up to 2.49 ns at SS), the turn-around branch driven by tap buffers (skew 65.8 ps), 306 spare cells, a tile ECO that routes in one session, and 74 of the tile's 80 DRC windows drawn without a marker. The tile's release sign-off passed on this build (SIGNOFF PASS, 28 checks).
 
 Open and known weaknesses:
 
-- `make check-engine-view` fails, and `signoff/pending` holds it with its figures. Every engine output of both clocks leaves the engine's views 12.9 to 14.9 ps later than in the netlists at FF and about 36 ps later at SS, a steady offset whose cause is not found yet. The two resets are bounded by `set_max_delay -ignore_clock_latency`, which a Liberty setup arc cannot carry. In `shift` the check's netlist run keeps the clock gates' enable checks that the shift view rightly leaves out, so inputs that reach a gate read up to 47.1 ps apart; that part lies in the check. The integration notes tell a chip team how to time the outputs and resets meanwhile.
+- `make check-engine-view` fails, and `signoff/pending` holds it with its figures. The two resets are bounded by `set_max_delay -ignore_clock_latency`, which a Liberty setup arc cannot carry. In `shift` the check's netlist run keeps the clock gates' enable checks that the shift view rightly leaves out, so 26 inputs that reach a gate read up to 47.1 ps apart; that part lies in the check. Every other port agrees within 3.7 ps, after the engine's view session stopped counting each output's load twice (the record gives the cause). The integration notes tell a chip team how to time the resets meanwhile.
 - The turn-around flops still come 8.6 ps before the earliest tile register, because the tree estimates the branch's short nets and padding buffers at the spine's wire capacitance. Without them the skew would read 57.3 ps.
 - The engine's sign-off takes one tile Liberty per corner: the late view at SS and TT and the early view at FF. Its hold check at SS therefore reads the tile's outputs at their latest arrival, up to 32.9 ps optimistic; flat timing covers hold at SS.
 - Flat hold at FF is +0.6 ps on the engine (+4.2 ps in release 1.0).
 - Only one engine DRC draw, the sign-off's, has run on the release 1.1 layout; the tile's six draws left six windows of its bottom row unchecked.
-- Two engine mutants survive the draw that `signoff` 1.6d makes of this RTL, which gives 90% in the control logic against the 70% bar. The release 1.0 run reported 95% with one survivor, and a clone of 7106cc6 now gives 90%; the cause is not known. At a release the tile's control-mutant bar holds with one mutant to spare (75.0% against 70%). doc/verification.rst gives the draw and the survivors.
+- The engine's control-mutant figure depends on the build folder. With both layouts built, the check sets one mutant (the reset value of `stage2_valid` in one tile lane) aside as a change of scan mode only and gives 95% with one survivor, the pass tracker's delay-line reset; in a clone without a build it counts that mutant as a second survivor and gives 90%. The bar is 70% either way. A clean-checkout run of 8c02277 gave 90% with its layouts built, which this does not explain. At a release the tile's control-mutant bar holds with one mutant to spare (75.0% against 70%). doc/verification.rst gives the draw and the survivors.
 - The interface timing report, the hand-off SDC check and the hand-off package have not run on the release 1.1 layout.
 
 ## Use
