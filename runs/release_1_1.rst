@@ -345,6 +345,16 @@ run without ``--seed``.
 
 The six windows of the bottom row at columns 0 and 3 to 7 were drawn by none.
 
+The engine's sign-off draw and one more (``--seed 1``, in
+``build/signoff/drc_engine_seed1``) each checked 304 of the engine's 1,520
+windows (a grid of 76 by 20), 484 windows in all, and neither found a marker on
+a judged rule:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2350 s
+           note: the deck ran on 304 of the die's 1520 windows; --seed draws others
+
 Mutants
 -------
 

@@ -26,7 +26,7 @@ Release 1.1 is in progress. It writes early and late timing views that are never
 | SLVT cells | at most 28% | tile 2.30%, engine 22.22% | 2.30%, 22.36% | `make check-shares` |
 | Static IR drop | 1% in the tile, 2% at the top, 3% a rail | tile 0.31%, engine 1.08% | 0.31%, 1.08% | sign-offs |
 | DRC and LVS | clean | no marker on the judged rules, LVS clean at both levels | the same | sign-offs, DRC draws |
-| DRC windows checked | | tile 74 of 80 over six draws; engine 304 of 1,520 (the sign-off draw) | tile 36, engine 304 | sign-off DRC with `--seed` |
+| DRC windows checked | | tile 74 of 80 over six draws, engine 484 of 1,520 over two, no marker in any | tile 36, engine 304 | sign-off DRC with `--seed` |
 | Power on the workload | reported | 228.2 mW at TT, of which 220.3 mW in the 16 tiles | 228.1 mW at TT | engine sign-off |
 | Spare cells | about 2% of the control column | 306 cells in 18 clusters, 37.5 um2, counted apart | none | `make check-targets` |
 | Die area | tile 7,205 um2, engine 151,420 um2 at most | 7,204.3 um2, 151,415.3 um2 (unchanged outline) | the same | sign-offs, goals |
@@ -47,7 +47,7 @@ Open and known weaknesses:
 - The turn-around flops still come 8.6 ps before the earliest tile register, because the tree estimates the branch's short nets and padding buffers at the spine's wire capacitance. Without them the skew would read 57.3 ps.
 - The engine's sign-off takes one tile Liberty per corner: the late view at SS and TT and the early view at FF. Its hold check at SS therefore reads the tile's outputs at their latest arrival, up to 32.9 ps optimistic; flat timing covers hold at SS.
 - Flat hold at FF is +0.6 ps on the engine (+4.2 ps in release 1.0).
-- Only one engine DRC draw, the sign-off's, has run on the release 1.1 layout; the tile's six draws left six windows of its bottom row unchecked.
+- The engine's two DRC draws cover 484 of its 1,520 windows, and the tile's six draws left six windows of its bottom row unchecked.
 - The engine's control-mutant figure depends on the build folder. With both layouts built, the check sets one mutant (the reset value of `stage2_valid` in one tile lane) aside as a change of scan mode only and gives 95% with one survivor, the pass tracker's delay-line reset; in a clone without a build it counts that mutant as a second survivor and gives 90%. The bar is 70% either way. A clean-checkout run of 8c02277 gave 90% with its layouts built, which this does not explain. At a release the tile's control-mutant bar holds with one mutant to spare (75.0% against 70%). doc/verification.rst gives the draw and the survivors.
 - The interface timing report, the hand-off SDC check and the hand-off package have not run on the release 1.1 layout.
 
