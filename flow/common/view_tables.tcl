@@ -23,10 +23,50 @@
 #
 # The writer must run first, with no input driver and no transition set at
 # any input or clock pin, because it keeps them while it times the block.
+#
+# An input that the SDC bounds with set_max_delay -ignore_clock_latency, an
+# asynchronous reset into its synchroniser, is timed at the level above
+# from the clock pin's edge without the clock latency inside the block,
+# which the writer's margin subtracts. Its setup tables are then the bound
+# less the derated slack at (c, t): the block's data path and the capture
+# register's setup, which give the same slack under the same bound. Timed
+# against a plain setup check instead, such an arc is pessimistic by the
+# block's clock latency to the synchroniser.
 
 set ::view_transitions {5 25 50 100 200 320}
 set ::view_clock_transitions {5 20 40 60 80 120}
 set ::view_slack_kinds {slack_max_rise slack_max_fall slack_min_rise slack_min_fall}
+
+# Read an SDC through set_max_delay, and return the ports that a
+# set_max_delay -ignore_clock_latency -from bounds, as a dict of port name
+# to the bound. The bound must be the command's first word.
+proc view_read_sdc_bounds {sdc} {
+  set ::view_bounds {}
+  rename ::set_max_delay ::view_sdc_set_max_delay
+  proc ::set_max_delay {args} {
+    set from [lsearch -exact $args -from]
+    if {"-ignore_clock_latency" in $args && $from >= 0} {
+      set bound [lindex $args 0]
+      foreach object [lindex $args [expr {$from + 1}]] {
+        if {![regexp {_p_Port$} $object]} {
+          continue
+        }
+        if {![string is double -strict $bound]} {
+          error "view: set_max_delay $args does not start with its bound"
+        }
+        dict set ::view_bounds [get_full_name $object] $bound
+      }
+    }
+    uplevel 1 [linsert $args 0 ::view_sdc_set_max_delay]
+  }
+  set status [catch {read_sdc $sdc} message]
+  rename ::set_max_delay {}
+  rename ::view_sdc_set_max_delay ::set_max_delay
+  if {$status} {
+    error $message
+  }
+  return $::view_bounds
+}
 
 # Replace the SDC's input delays of PORTS with a launch at CLOCK's edge
 proc view_launch_at_edge {clock ports} {
@@ -261,7 +301,7 @@ proc view_table {indent kind template indexes rows} {
 # Write the views EARLY and LATE, libraries NAME_early and NAME, from the
 # writer's file SCALAR and the measurements above. Stops on an arc that
 # it does not know or a measurement that is missing.
-proc view_write {scalar name early late slacks arrivals tree} {
+proc view_write {scalar name early late slacks arrivals tree {bounds {}}} {
   set file [open $scalar]
   set lines [split [read $file] \n]
   close $file
@@ -279,6 +319,7 @@ proc view_write {scalar name early late slacks arrivals tree} {
   set sense ""
   set type ""
   set changed {check 0 output 0 tree 0}
+  set bounded {}
   set check_clocks {}
   set ranges {setup_rising {} hold_rising {} spread {} clock {}}
   set index 0
@@ -384,10 +425,17 @@ proc view_write {scalar name early late slacks arrivals tree} {
             if {$slack eq "none"} {
               error "view: pin $pin has a $type $table arc but no derated $kind path"
             }
-            lappend values_row [expr {$values + $base - $slack}]
+            if {$type eq "setup_rising" && [dict exists $bounds $pin]} {
+              lappend values_row [expr {[dict get $bounds $pin] - $slack}]
+            } else {
+              lappend values_row [expr {$values + $base - $slack}]
+            }
             dict lappend ranges $type [expr {$base - $slack}]
           }
           lappend rows $values_row
+        }
+        if {$type eq "setup_rising" && [dict exists $bounds $pin]} {
+          dict lappend bounded $pin $table
         }
         set early_lines [view_table $indent $table view_check [list $::view_clock_transitions $::view_transitions] $rows]
         set late_lines $early_lines
@@ -444,6 +492,12 @@ proc view_write {scalar name early late slacks arrivals tree} {
     }
   }
 
+  dict for {pin kind} $bounds {
+    if {![dict exists $bounded $pin]} {
+      error "view: input $pin has a bound of [dict get $bounds $pin] ps but no setup arc"
+    }
+  }
+
   # Write the early view first, so that a complete late view, which make
   # follows, always has its early view beside it
   foreach view {early late} {
@@ -457,6 +511,9 @@ proc view_write {scalar name early late slacks arrivals tree} {
                        spread "late less early clock to output" clock "clock to output over the clock transitions"} {
     set values [lsort -real [dict get $ranges $part]]
     puts [format "view: %s %.1f to %.1f ps" $text [lindex $values 0] [lindex $values end]]
+  }
+  dict for {pin tables} $bounded {
+    puts [format "view: %s setup tables from its bound of %s ps less the slack, without the clock latency (%s)" $pin [dict get $bounds $pin] [join $tables {, }]]
   }
   puts "view: [dict get $changed check] check, [dict get $changed output] clock-to-output and [dict get $changed tree] clock tree tables in $early and $late"
 }

@@ -96,6 +96,26 @@ if {$run eq "view"} {
   note "netlist: $::env(ENGINE_VIEW_WRAPPER)"
 }
 
+# In shift, scan_en holds every clock gate open through its SE pin, which
+# makes the gate's enable check void. The shift views are written with
+# each gate's SE held at 0 and its CLK to ENA check removed, because
+# OpenSTA passes no rising edge through the kit's ICG with SE held at 1.
+# The netlist run of shift does the same to every gate of the top and of
+# the tiles, before the SDC is read, so that both runs time the same
+# checks. The hand-off SDC leaves the gates' SE pins free, where a netlist
+# run that reads it alone also times the void enable checks.
+if {$run eq "real" && $mode eq "shift"} {
+  set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+  if {[llength $gates] == 0} {
+    error "engine view: no clock gate in the netlist"
+  }
+  foreach gate $gates {
+    set_case_analysis 0 [sta::find_pin [get_full_name $gate]/SE]
+    set_disable_timing -from CLK -to ENA $gate
+  }
+  note "clock gates: [llength $gates] held open for shift, SE at 0 and the enable check removed"
+}
+
 # Pins of the kit's clock gates that take scan_en
 proc clock_gate_test_pin {pin} {
   set cell [get_property [$pin instance] ref_name]
@@ -146,9 +166,9 @@ proc tile_tree_loads {pin value} {
 # as macros. In the netlist run, leave out the objects inside the tiles,
 # which a query with -hierarchical finds too, and hold the loads of a
 # tile pin's tree instead of a tile pin that has a case analysis. A clock
-# gate's SE pin stays free where it would be held at 1, as the hand-off SDC
-# does at the top level, because OpenSTA passes no rising edge through the
-# kit's ICG when its SE is held at 1.
+# gate's SE pin is not held at 1, as the hand-off SDC does at the top level,
+# because OpenSTA passes no rising edge through the kit's ICG when its SE is
+# held at 1; in shift it is held open as above.
 set inner_counts {}
 proc netlist_objects {command args} {
   global inner_counts
@@ -198,7 +218,7 @@ proc netlist_objects {command args} {
       foreach load [tile_tree_loads $pin $value] {
         lassign $load load_pin load_value
         if {$load_value == 1 && [clock_gate_test_pin $load_pin]} {
-          dict incr inner_counts "clock gate SE pins in tiles left free"
+          dict incr inner_counts "clock gate SE pins in tiles not held at 1"
           continue
         }
         dict lappend groups $load_value $load_pin

@@ -45,7 +45,9 @@ if {$mode eq "shift"} {
 set ::timing_view 1
 set ::clock_tree_built 1
 
-# Read the SDC without its input drivers and output loads. The writer
+# Read the SDC without its input drivers and output loads, and keep the
+# inputs that it bounds without clock latency (the two resets), whose setup
+# arcs then leave the latency out as the bound does. The writer
 # would count a driver into every arc, and the tables below give each
 # input's transition and each output's load. The writer sets the loads
 # aside, but a later set_load 0 did not lower the SDC's 10 fF here, which
@@ -54,7 +56,10 @@ rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
 rename set_load sdc_set_load
 proc set_load {args} {}
-read_sdc $::env(PROJECT_ROOT)/constraints/sme_engine_$mode.sdc
+set bounds [view_read_sdc_bounds $::env(PROJECT_ROOT)/constraints/sme_engine_$mode.sdc]
+if {[lsort [dict keys $bounds]] ne {presetn rst_n}} {
+  error "view: expected latency-free bounds on presetn and rst_n, found [dict keys $bounds]"
+}
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 rename set_load {}
@@ -96,5 +101,5 @@ view_launch_at_edge pclk $apb_inputs
 set slacks [view_input_slack_tables $clocks [concat $core_inputs $apb_inputs]]
 set arrivals [view_output_arrivals $clocks]
 set tree [view_clock_tree_latencies $clocks $tile_clocks]
-view_write $late.scalar $library $early $late $slacks $arrivals $tree
+view_write $late.scalar $library $early $late $slacks $arrivals $tree $bounds
 file delete $late.scalar
