@@ -261,6 +261,18 @@ team would, and release 1.1 holds their fixes.
        and a check that times the engine as its view and as its netlists with
        the hand-off SDC's budgets.
      - ``make check-engine-view`` and its fault run
+   * - V9
+     - The first run of the engine view check failed on the two resets, 98.4
+       and 490.9 ps optimistic on setup: the SDC bounds them with
+       ``set_max_delay -ignore_clock_latency``, and the views' setup arcs had
+       the engine's clock latency subtracted. It also failed on 26 inputs in
+       ``shift``, up to 47.1 ps, because its netlist run kept the clock gates'
+       enable checks, which the shift views rightly leave out.
+     - Serious
+     - The resets' setup arcs are written from the bound without the latency,
+       and the check's netlist run holds the clock gates open in ``shift`` as
+       the views are written.
+     - ``make check-engine-view``
    * - V4
      - The turn-around flops came out 33 ps before the earliest tile register
        and set the block skew to 89.4 ps against 100 ps. Their branch had
@@ -283,8 +295,11 @@ team would, and release 1.1 holds their fixes.
      - Two sign-off runs of the same design drew different engine mutants (95%
        with one survivor, then 90% with two), and no document said why.
      - Minor
-     - The verification plan states what the draw depends on and lists every
-       survivor with its reason and the test that kills it.
+     - The draw is the same; the verdict on mutant 96 depends on whether
+       sign-off's scan-mode proof ends within its 67 s CPU limit, which it
+       needs about 56 s of. The verification plan gives the proof logs of
+       eleven runs and lists every survivor with its reason and the test that
+       kills it.
      - Verification plan, both sign-offs
    * - V7
      - Sign-off DRC checks a sample of windows (the engine 304 of 1,520, the

@@ -711,9 +711,16 @@ slacks to ``build/engine_view/engine_view.txt``. The ``shift`` SDC holds
 ``scan_en`` at the loads of its buffer tree, which the view has no pins for, so
 the view run leaves out those four ``set_case_analysis`` commands.
 
-The check fails on the working build of release 1.1, on the two resets and on
-26 inputs in ``shift``. The figures are the view's slack less the netlist's, so a
-positive figure means the view is optimistic.
+In ``shift`` the netlist run holds every clock gate of the top and of the tiles
+open, with its SE pin at 0 and its enable check removed, as the shift views are
+written: a high ``scan_en`` holds the gates open and makes their enable checks
+void, and OpenSTA passes no rising edge through the kit's ICG with SE held at
+1. The hand-off SDC leaves the gates' SE pins free, so a netlist run that
+reads it alone also times those void checks.
+
+The check passes on the working build of release 1.1. The figures are the
+view's slack less the netlist's, so a positive figure means the view is
+optimistic.
 
 .. list-table:: Engine views against the engine's timing, release 1.1 working build (ps)
    :header-rows: 1
@@ -723,13 +730,13 @@ positive figure means the view is optimistic.
      - Setup at SS
      - Hold at FF
    * - Weight inputs (5,392)
-     - +2.2 to +2.5, up to +34.8 in ``shift``
+     - +2.2 to +2.5, up to +2.9 in ``shift``
      - -0.2 to 0.0
    * - Stream inputs (130)
      - +0.8 to +1.3
      - +0.2 to +0.4
    * - APB inputs (47)
-     - +2.3 to +2.6, up to +47.1 in ``shift``
+     - +2.3 to +2.6
      - -0.1 to +0.1
    * - ``scan_in`` (11)
      - +1.1 to +3.7
@@ -744,20 +751,17 @@ positive figure means the view is optimistic.
      - -0.1 to +1.3
      - -0.4 to +0.7
    * - ``rst_n``, ``presetn``
-     - +98.4 and +490.9
+     - 0.0
      - no hold check
 
 The figures are the same in both modes unless the table says otherwise. The
-resets are bounded in the SDC by ``set_max_delay -ignore_clock_latency``, which
-a Liberty setup arc cannot carry, so the view counts the engine's clock latency
-against them. Time ``rst_n`` and ``presetn`` with the netlist, or give them the
-SDC's bound as a maximum delay in your own constraints. In ``shift`` the 26
-inputs that reach a clock gate's enable read up to 47.1 ps better in the view,
-because the shift view leaves out the gates' enable checks, which a high
-``scan_en`` makes void, while the check's netlist run keeps them. That
-difference lies in the check, not in the view. Every other port is within
+resets are bounded in the SDC by ``set_max_delay -ignore_clock_latency``, and
+their setup arcs hold the engine's data path and the synchroniser's setup
+without the engine's clock latency (see the specification, Timing views). Time
+them under the SDC's bound: against a plain setup check to ``clk`` or ``pclk``
+they read about 490 and 98 ps late, which is pessimistic. Every port is within
 3.7 ps, and on hold no port reads more than 0.7 ps optimistic, so you can time
-the engine's data ports with its views.
+the engine with its views.
 
 The netlist run also measures the ``scan_en`` tree with the mode's case
 analysis removed, from the port through the SDC's BUFx4 to every SE pin of the

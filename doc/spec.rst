@@ -975,6 +975,17 @@ pin to the earliest and the latest register, also as tables over the clock
 transition. The engine's clock tree reads them at the transition of the tile
 clock pins to place the tile registers (see Clock tree).
 
+The engine's two reset inputs, ``rst_n`` and ``presetn``, reach only their
+two-flop synchronisers, and the engine's SDC bounds them with ``set_max_delay
+1000 -ignore_clock_latency`` and no hold check. A Liberty setup arc is timed
+against the clock pin's edge with the latency of the level above, and the
+writer's margin subtracts the engine's own latency to the synchroniser, which
+such a bound leaves out. Their setup tables are therefore written as the bound
+less the derated slack at each pair of transitions, the engine's data path and
+the synchroniser's setup alone. Timed under the same bound, the view gives the
+netlist's slack; timed against a plain setup check, these two arcs read late by
+the engine's clock latency, which is pessimistic.
+
 
 Other budgets
 =============
