@@ -70,7 +70,15 @@ check, the shares, the reset, latency and scan shift simulations, flat timing
 comparison and the clock check. The hold at FF is thinner than in release 1.0
 (+4.7 ps). The worst hold path is in the requantizer of row 0
 (``out_data[7]`` to ``product[21]``) at +0.6 ps, under the ECO's own target of
-5 ps, and its cause was not read in this build.
+5 ps. It is a scan hop (QN to SI, through the ECO's buffer ``hold_eco8239``)
+from the stage 4 clock gate's branch to the stage 2 gate's branch, whose clock
+arrives 67 ps later at FF (0.320 against 0.387 ns in the sign-off report). The
+first ECO round read it at +1.1 ps and buffered it to its 5 ps target. The
+second round read every hold path at 4.5 ps or more after the first round's
+route, left this one alone, and then rerouted 4,549 nets for its 31 buffers;
+the final extraction reads the path at +0.6 ps. The router moves neighbouring
+wires, clock nets among them, in every ECO route, and no round rereads the
+last one's extraction.
 
 Views that are never optimistic on hold
 ---------------------------------------
@@ -174,16 +182,33 @@ The check then gives:
    FAIL shift setup: 28 ports fail
 
 Hold passes on every port in both modes, no port more than 0.7 ps optimistic.
-It still fails on two counts. The two resets are bounded by ``set_max_delay
--ignore_clock_latency``, which a Liberty setup arc cannot carry, so the view
-counts the engine's clock latency against them (98.4 and 490.9 ps). In ``shift``
-the 26 inputs that reach a clock gate's enable read up to 47.1 ps better in the
-view, because the check's netlist run keeps the gates' enable checks, which the
-shift view leaves out as a high ``scan_en`` makes them void. That last count
-lies in the check, not in the view. Every other port is within 3.7 ps. The
-check stays in ``make signoff`` and stands in ``signoff/pending`` with these
-figures. Its fault run, which lowers the hold arc of ``paddr[2]`` by 25 ps in a
-copy of the early FF view, fails on that port alone as it should.
+It still failed on two counts. The two resets are bounded by ``set_max_delay
+-ignore_clock_latency``, and the views' setup arcs had the engine's clock
+latency to the synchronisers subtracted, as for any other input, so the view
+read them 98.4 and 490.9 ps optimistic. In ``shift`` the 26 inputs that reach a
+clock gate's enable read up to 47.1 ps better in the view, because the check's
+netlist run kept the gates' enable checks, which the shift view leaves out as a
+high ``scan_en`` makes them void.
+
+The view writer now writes the setup tables of an input that the SDC bounds
+without clock latency as the bound less the derated slack, and the check's
+netlist run of ``shift`` holds all 954 clock gates open (SE at 0, enable check
+removed) as the shift views are written. The 12 engine views were written again
+on the same layout; only the resets' tables changed (four lines in each file),
+``rst_n`` at SS from -442.8 to +48.1 ps at the smallest transitions. The check
+then passes (``make check-engine-view``, commit cf2337b on this build):
+
+.. code-block:: text
+
+   reset_in   worst presetn real 948.25 view 948.28 difference +0.03 ps (2 ok)
+   weight_in  worst wgt_valid[1] real 5690.31 view 5693.20 difference +2.89 ps (5392 ok)
+   apb_in     worst paddr[2] real 5551.62 view 5554.17 difference +2.55 ps (47 ok)
+   scan_heads worst scan_in[5] real 5550.22 view 5553.91 difference +3.69 ps (11 ok)
+   engine view: PASS, every port within 20.0 ps and hold at most 2.0 ps optimistic
+
+Its fault run, which lowers the hold arc of ``paddr[2]`` by 25 ps in a copy of
+the early FF view, fails on that port alone as it should, and
+``signoff/pending`` has no row left.
 
 The same check measures the ``scan_en`` tree with the mode's case analysis
 removed, on 55,876 SE pins:
@@ -359,22 +384,28 @@ Mutants
 -------
 
 The sign-off tool draws its mutants from the text of the RTL and from
-``--seed`` alone. Eight runs in clones without a build folder, each changing one condition (cores, output
-folder, a clone of 7106cc6, the clock, the environment, file dates, the locked
-limits, CPU affinity) drew the same 53 mutants and gave the same verdicts:
-engine 100% of 30 and 90% of 20 in control logic, with two survivors, and the
-release 1.0 commit gives the same. The release 1.0 run had reported 95% with one
-survivor, and its reports were not kept, so the cause of that difference is not
-known from those runs. In this build folder, with both layouts built, the
-engine's whole sign-off and two ``--only`` runs of the mutants check (one with
-the tile's sign-off report moved away) each set mutant 96 (the reset value of
-``stage2_valid`` in a tile lane) aside as a change of scan mode only, and gave
-95% with one survivor:
+``--seed`` alone. Eight runs in clones without a build folder, each changing one
+condition (cores, output folder, a clone of 7106cc6, the clock, the environment,
+file dates, the locked limits, CPU affinity) drew the same 53 mutants and gave
+engine 100% of 30 and 90% of 20 in control logic, with two survivors. In this
+build folder the engine's whole sign-off and two ``--only`` runs of the mutants
+check each set mutant 96 (the reset value of ``stage2_valid`` in a tile lane)
+aside as a change of scan mode only, and gave 95% with one survivor:
 
 .. code-block:: text
 
    note: control: set aside by rule, without proof, and redrawn: 96, 99, 106. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
    note: survivor 109 (control): rtl/sme_pass_tracker.sv:46: u_core_reset_sync.u_sync.stage2 stuck at 1 as the condition of 'if (reset) begin', in the logic of u_pass_tracker.valid_delay
+
+The proof logs of all eleven runs (``mutants/proofs/spread96.log``) show why.
+Sign-off runs the scan-mode proof of mutant 96 as ``pdr`` in ``yosys-abc``
+under ``prlimit --cpu=67``. Every run writes the same log line for line, times
+aside, and the proof ends on line 336 after about 54 to 57 s. The three runs in
+this build folder reached line 230 at 33.7 to 37.3 s and proved it; the eight
+clone runs reached line 230 at 38.5 to 109.2 s and were cut between lines 230
+and 325. The verdict therefore
+follows the speed of the run, which the load of the machine sets, and not the
+build folder, which this record had first suspected.
 
 doc/verification.rst lists the survivors, why each lives, and the tile bench
 test that kills the ``stage2_valid`` reset value at the tile pins.
