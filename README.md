@@ -48,7 +48,7 @@ Open and known weaknesses:
 - The engine's sign-off takes one tile Liberty per corner: the late view at SS and TT and the early view at FF. Its hold check at SS therefore reads the tile's outputs at their latest arrival, up to 32.9 ps optimistic; flat timing covers hold at SS.
 - Flat hold at FF is +0.6 ps on the engine (+4.2 ps in release 1.0).
 - The engine's two DRC draws cover 484 of its 1,520 windows, and the tile's six draws left six windows of its bottom row unchecked.
-- The engine's control-mutant figure depends on the build folder. With both layouts built, the check sets one mutant (the reset value of `stage2_valid` in one tile lane) aside as a change of scan mode only and gives 95% with one survivor, the pass tracker's delay-line reset; in a clone without a build it counts that mutant as a second survivor and gives 90%. The bar is 70% either way. A clean-checkout run of 8c02277 gave 90% with its layouts built, which this does not explain. At a release the tile's control-mutant bar holds with one mutant to spare (75.0% against 70%). doc/verification.rst gives the draw and the survivors.
+- The engine's control-mutant figure depends on the speed of the run. Sign-off sets one mutant (the reset value of `stage2_valid` in one tile lane) aside as a change of scan mode only when its proof ends within a CPU limit of 67 s, and the proof needs about 56 s: quick runs give 95% with one survivor (the pass tracker's delay-line reset), slower ones count it as a second survivor and give 90%. The draw itself never moved. The bar is 70% either way. At a release the tile's control-mutant bar holds with one mutant to spare (75.0% against 70%). doc/verification.rst gives the proof logs of eleven runs and the survivors.
 - The interface timing report, the hand-off SDC check and the hand-off package have not run on the release 1.1 layout.
 
 ## Use
