@@ -8,7 +8,11 @@ case. The specification now contains each fix, and the last column
 names the test or run that must show it. The scan turn-around flops that the
 engine gained after the RTL freeze were reviewed in the same way, and rows T1 to
 T6 hold those findings. Rows V1 to V8 come from reading release 1.0 as a chip
-team would, and release 1.1 holds their fixes.
+team would, and V9 from the first run of the engine view check. Release 1.1
+holds their fixes, and its release run (one ``make signoff`` of commit a42ee67,
+run record *Release 1.1*) ran and passed the checks that the last column names,
+apart from the further DRC draws of V7, which ran on the working build's
+layouts, the same DEF for DEF.
 
 .. list-table:: Findings
    :header-rows: 1

@@ -10,9 +10,10 @@ result output, APB, the resets and the scan ports are on the west edge. Each
 tile's weight stream enters on the north or south edge right above or below its
 tile, and the clock enters at the northeast corner, where your clock spine ends.
 
-The measured figures in these notes come from the release 1.0 layout of the
-tile and the engine unless they name the working build of release 1.1, and each
-names the run that made it.
+The measured figures in these notes come from the release run of release 1.1
+(one ``make signoff`` of commit a42ee67 from a clean checkout, run record
+*Release 1.1*) unless they name release 1.0, and each names the run that made
+it. The layouts of that run are the same as the working build's, DEF for DEF.
 
 
 Hand-off views
@@ -316,25 +317,26 @@ left at its inputs at FF.
      - Setup at SS
      - Hold at FF
    * - Activation and result stream inputs
-     - 51.4
-     - 6.1
+     - 48.8
+     - 4.4
    * - Activation and result stream outputs
-     - 211.2
-     - 47.0
+     - 222.2
+     - 47.1
    * - Weight inputs, to the tile pins
-     - 205.9
-     - 5.8
+     - 206.4
+     - 5.0
    * - APB inputs
-     - 5,521.5
-     - 6.0
+     - 5,521.3
+     - 5.5
    * - APB outputs
-     - 5,670.2
-     - 54.1
+     - 5,680.2
+     - 53.4
    * - Scan chain heads (``scan_in``)
-     - 53.1
-     - 5.9
+     - 34.3
+     - 7.1
 
-The table comes from ``make report-interfaces`` on release 1.0. A register of
+The table comes from ``make report-interfaces`` in the release run of release
+1.1. A register of
 yours that is clocked earlier than the early latency therefore needs hold delay
 of its own to make up the difference.
 
@@ -575,8 +577,8 @@ reconnect a dont_touch cell. A spare flip-flop is already clocked from the
 column's ungated branches, so you change only its D input and its output. It is
 in no scan chain, and your pattern tool sees it as a scan flop with SE and SI
 tied low. The spares take 37.5 um2, and the floorplan check
-(``make check-targets``) counts them apart from the design's cells (working build
-of release 1.1).
+(``make check-targets``) counts them apart from the design's cells (release 1.1
+release run).
 
 
 What the timing views model
@@ -649,14 +651,14 @@ gate's enable (34.5 ps on ``wgt_valid``, see the run record *Tile views with
 derated check tables*), and its shift views leave those checks out.
 
 ``make check-model-flat`` times the engine once with the tile's views and once
-flat with both netlists, and compares the slack at every tile pin. On the
-working build of release 1.1 it gave these differences, the view's slack less
+flat with both netlists, and compares the slack at every tile pin. In the
+release run of release 1.1 it gave these differences, the view's slack less
 the flat slack over both modes on all 16 instances, so a positive figure means
 the view is optimistic. On release 1.0, whose views gave the latest arrival to
 the minimum analysis too and were timed from an ideal clock edge, hold had read
 up to 15.7 ps optimistic on the scan hops.
 
-.. list-table:: Tile views against flat timing, release 1.1 working build (ps)
+.. list-table:: Tile views against flat timing, release 1.1 release run (ps)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -718,11 +720,11 @@ void, and OpenSTA passes no rising edge through the kit's ICG with SE held at
 1. The hand-off SDC leaves the gates' SE pins free, so a netlist run that
 reads it alone also times those void checks.
 
-The check passes on the working build of release 1.1. The figures are the
+The check passes in the release run of release 1.1. The figures are the
 view's slack less the netlist's, so a positive figure means the view is
 optimistic.
 
-.. list-table:: Engine views against the engine's timing, release 1.1 working build (ps)
+.. list-table:: Engine views against the engine's timing, release 1.1 release run (ps)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -767,7 +769,7 @@ The netlist run also measures the ``scan_en`` tree with the mode's case
 analysis removed, from the port through the SDC's BUFx4 to every SE pin of the
 55,876 scan flops, derated as the SDC asks.
 
-.. list-table:: Delay of the ``scan_en`` tree, release 1.1 working build (ps)
+.. list-table:: Delay of the ``scan_en`` tree, release 1.1 release run (ps)
    :header-rows: 1
    :widths: 20 40 40
 

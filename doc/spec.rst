@@ -21,9 +21,10 @@ provide.
 Release 1.0 of the design stands on commit 7106cc6. Its figures come from the
 release sign-off recorded in the run record *Release 1.0*. Release 1.1 adds early
 and late timing views, a check of the engine's views, the turn-around clock
-branch and spare cells in the control column. Its figures come from its working
-build (run record *Release 1.1 working build*), and its release run has not run
-yet.
+branch and spare cells in the control column. It stands on commit a42ee67, and
+its figures come from its release run, one ``make signoff`` of that commit from
+a clean checkout (run record *Release 1.1*), whose layouts are the same as the
+working build's (run record *Release 1.1 working build*).
 
 
 Function and pass protocol
@@ -475,14 +476,14 @@ clock tree pads the branch to the latency of the earliest column 7 tile
 register at SS on its own estimate, the tile pin's arrival plus the tile view's
 ``min_clock_tree_path`` read at the pin's clock transition (see Timing views).
 The flops then take the clock ahead of most tile registers, where the tile's
-port paths leave hold margin both into and out of the tile. On the working build
-of release 1.1 they come out 17.5 ps ahead of the earliest column 7 tile register
+port paths leave hold margin both into and out of the tile. In release 1.1 they
+come out 17.5 ps ahead of the earliest column 7 tile register
 and 8.6 ps ahead of the block's earliest tile register, which makes the block
 skew 65.8 ps at SS against the 100 ps limit. Hold across them is 35 to 69 ps at
 FF with no hold buffer. The tree still estimates the branch's short nets and
 padding buffers at the spine's wire capacitance, which leaves the branch about
 18 ps earlier against the tile pins after routing than on the estimate. The
-figures are in the run record *Release 1.1 working build*.
+figures are in the run records *Release 1.1 working build* and *Release 1.1*.
 
 In functional mode the flops capture the tile's scan outputs and drive only the
 tile's scan inputs, which the tile ignores while ``scan_en`` is 0, so the
@@ -811,8 +812,7 @@ The floorplan checks (``make check-targets``) and the share checks (``make
 check-shares``) count the spare cells apart from the design's own and print
 them on a line of their own, so no figure that is compared with a target
 counts a spare cell. The field takes 37.5 um2, about 1% of the column's cell
-area, and every cluster lies within 1.8 um of its centre on the working build
-of release 1.1.
+area, and every cluster lies within 1.8 um of its centre in release 1.1.
 
 
 Clock tree

@@ -288,6 +288,24 @@ corner named. A dash means that the stage reached does not give the figure.
      - 0
      - 0
      - 3,584 um2 of engine cells and 37.5 um2 of spares
+   * - Release 1.1, tile
+     - tile
+     - GDS, release run: one ``make signoff`` of a42ee67 in a clean clone (slack from sign-off)
+     - +4.3
+     - 0
+     - +1.3 (FF)
+     - 0
+     - 0
+     - 3,816 um2, 56%
+   * - Release 1.1, engine
+     - engine
+     - GDS, release run: one ``make signoff`` of a42ee67 in a clean clone (slack from sign-off)
+     - +34.3
+     - 0
+     - +0.6 (FF)
+     - 0
+     - 0
+     - 3,584 um2 of engine cells and 37.5 um2 of spares
 
 Records:
 
@@ -304,5 +322,6 @@ Records:
 - *Clean-checkout make signoff* (clean_signoff.rst): both levels built and signed off from a fresh clone at one commit, and why the engine's layout differs from the working build.
 - *Release 1.0* (release_1_0.rst): the scan turn-around flops, the engine's layout repeated in two environments, the release run of both levels, the cause of the turn-around branch's early clock and the worst path of each interface group.
 - *Release 1.1 working build* (release_1_1.rst): early and late views against flat timing, the engine's views against its netlists, the turn-around branch's new drivers, the spare cells, the tile ECO in one session, the tile's DRC windows and the mutant draw.
+- *Release 1.1* (release_1_1_run.rst): the release run of release 1.1, one ``make signoff`` of a42ee67 from a clean checkout, its layouts against the working build and what changed from release 1.0.
 
 Pictures of the placed and routed tile and engine are in img/.

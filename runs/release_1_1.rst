@@ -7,8 +7,8 @@ release 1.0 scripts and gave the same final DEF (sha256 d6d10a75...). Its views
 were then written by the new view writer. The engine was built from synthesis
 to GDS on those views, with the new turn-around branch and the spare-cell
 field. Each figure below names the run that gave it. The release run of
-release 1.1, one ``make signoff`` of one commit from a clean checkout, has not
-run yet.
+release 1.1, one ``make signoff`` of commit a42ee67 from a clean checkout, came
+later and built the same layouts (run record *Release 1.1*).
 
 Sign-off of the working build
 -----------------------------
@@ -413,8 +413,6 @@ test that kills the ``stage2_valid`` reset value at the tile pins.
 Not run
 -------
 
-- The release run of release 1.1 (one ``make signoff`` of one commit from a
-  clean checkout).
 - The interface timing report, the hand-off SDC check and the hand-off package
-  on this build.
+  on this build; they ran in the release run (run record *Release 1.1*).
 - Another engine layout with the turn-around branch estimated as routed.
