@@ -9,8 +9,7 @@ them. It built both levels from synthesis to GDS, ran the release sign-off of
 each level, every own check of the project with its fault run (the engine view
 check included), the interface report, the hand-off SDC check and the hand-off
 package, and make exited 0. Nothing in the clone changed during the run. This
-is the release run of release 1.1; the first line of its log reads
-``signoff 1.6d``.
+is the release run of release 1.1, made with ``signoff 1.6d``.
 
 Layouts
 -------
