@@ -1,5 +1,5 @@
 Release 1.1 working build: early and late views, engine views, turn-around clock and spares
-==========================================================================================
+===========================================================================================
 
 This record covers the working build of the release 1.1 flow on a machine whose
 build folder started empty. The tile was built again from synthesis with its
