@@ -369,6 +369,12 @@ The consumer takes 56 beats a pass and may stall at any time. A stall stops new
 passes once the output FIFO's credit is used, and never stalls a pass inside the
 tiles. To sustain the full rate, ``res_ready`` must stay high.
 
+The result port shows no clipping, but from release 1.2 STATUS.sat tells your
+software that a pass clipped a result to -128 or 127, so that it can lower that
+layer's scale. Write 1 to bit [3] of STATUS once PASS_COUNT has counted the
+previous layer's passes, and read sat once it has counted this layer's (see
+Interface, Saturation).
+
 
 Resets
 ======

@@ -8,6 +8,11 @@ tile, and returns a stream of INT8 results, two rows a beat. You configure it an
 read its status over APB. The core domain runs on ``clk`` and the APB registers on
 ``pclk``, which is asynchronous to it. The engine has no parameters.
 
+This document describes release 1.2. Its only change from release 1.1 is the
+saturation flag STATUS.sat (bit [3]), which tells software that a pass clipped a
+result, so that it can lower the scale of that layer. Everything else stays as
+released in release 1.1.
+
 
 Ports
 =====
@@ -225,7 +230,8 @@ whose weight beat did not arrive in its cycle contributes nothing. The engine
 then returns ``y = sat8(rhe(x * RQ_SCALE / 2^RQ_SHIFT))``, where rhe rounds to the
 nearest integer with ties to even, and sat8 clamps to -128 to 127. RQ_SCALE and
 RQ_SHIFT are the values the pass started with. The widths are derived in the
-specification, Arithmetic.
+specification, Arithmetic. The result port shows no clipping, but a pass in which
+sat8 changed any row sets STATUS.sat (see Saturation).
 
 A pass is complete when its beat 55 is taken. At K = 1,024, with windows every
 cycle and ``res_ready`` always high, the engine completes one pass every 64
@@ -306,7 +312,7 @@ Registers
      - STATUS
      - RO, W1C
      - see below
-     - [0] idle, [1] core_reset, [2] align_err
+     - [0] idle, [1] core_reset, [2] align_err, [3] sat
    * - 0x14
      - PASS_COUNT
      - RO
@@ -322,7 +328,7 @@ It loads PASS_LEN, RQ_SCALE and RQ_SHIFT only while no pass is in flight, and
 starts no pass until they are loaded. A cleared enable stops new passes but
 never a pass that has started.
 
-STATUS has no reset value of its own. align_err is 0 after the APB reset.
+STATUS has no reset value of its own. align_err and sat are 0 after the APB reset.
 core_reset shows the core's internal reset through a two-flop synchronizer in the
 ``pclk`` domain. idle follows the rule below, so it reads 0 after the APB reset
 until the core has confirmed the resent configuration, unless the core is in
@@ -345,7 +351,7 @@ reset.
    * - PASS_LEN, RQ_SCALE, RQ_SHIFT
      - CTRL.enable is 1 or STATUS.idle is 0
    * - STATUS
-     - Any bit other than [2] set
+     - Any bit other than [2] and [3] set
    * - PASS_COUNT
      - Every write
    * - Unmapped
@@ -382,7 +388,32 @@ STATUS clears align_err.
 Around resets the count is free. A pass that completes in the
 200 ns before ``rst_n`` falls, or while ``presetn`` is low, or in the first 200 ns
 after ``presetn`` rises, may or may not be counted, and may or may not set
-align_err.
+align_err or sat.
+
+Saturation
+----------
+
+STATUS.sat is set when a pass completes that delivered at least one row whose
+rounded value ``rhe(x * RQ_SCALE / 2^RQ_SHIFT)`` lay outside -128 to 127, which
+is every row that sat8 changed (see Result stream). Any of the pass's 112 rows
+counts, in either byte of any beat, and so does a marked row. A rounded value of
+exactly 127 or -128 does not set sat, and 128 or -129 does.
+
+The rule applies after rounding, so sat is set when the exact quotient
+``x * RQ_SCALE / 2^RQ_SHIFT`` is 127.5 or more, or below -128.5. Note that a
+quotient of at least -128.5 and below -128 is -129 after the shift alone, but it
+rounds up to -128 and does not set sat. The output is -128 either way. Likewise a
+quotient of at least 127.5 and below 128 is 127 after the shift alone, but it
+rounds up to 128 and sets sat, although the output is 127 either way.
+
+The core reports a pass's saturation with the completion of that pass. sat is set
+by the same status report that adds the pass to PASS_COUNT, in the same ``pclk``
+cycle and never before it, so it also lags the result port by at most 200 ns. A
+read of STATUS made after a read of PASS_COUNT that includes a pass therefore
+sees that pass's saturation. A pass without saturation leaves sat as it is, and
+sat stays 1 until you write 1 to bit [3] of STATUS or the APB reset clears it. A
+core reset does not clear sat. It drops the saturation of a pass that has not
+completed, which is lost with its results, as it drops an alignment mark.
 
 
 Resets
@@ -443,8 +474,8 @@ Core reset alone
 In the 2 or 3 cycles between ``rst_n`` falling and the internal reset, the ports
 work as before, but a window accepted then is discarded. The core reset discards
 every window in the skid buffer and the array, every result in the tiles,
-requantizers and FIFO, the marks, the credit and the core's copy of the
-configuration. A pass whose beat 55 has not been taken is lost. Beats of it that
+requantizers and FIFO, the marks, the saturation flags not yet reported, the
+credit and the core's copy of the configuration. A pass whose beat 55 has not been taken is lost. Beats of it that
 were taken stay taken, and no ``res_last`` follows them. The APB registers keep
 their values. When STATUS.core_reset falls, the APB side sends the whole
 configuration again, and passes start once it has arrived. An APB write during
@@ -477,7 +508,7 @@ therefore completed and never dropped. An access that completes in the 2 or 3
 cycles before the internal reset begins takes effect and is then cleared.
 
 The APB reset returns every register to its reset value and clears PASS_COUNT,
-align_err and any configuration send in flight. The core keeps its copy. Until
+align_err, sat and any configuration send in flight. The core keeps its copy. Until
 the configuration sent after the APB reset arrives, it can still start passes
 with its old settings. Every pass that has started finishes with the settings it
 started with and delivers its results. When the new configuration arrives, the
@@ -504,6 +535,11 @@ Requests that meet
      - Outcome
    * - Write of 1 to STATUS.align_err in the cycle a marked pass is reported
      - align_err stays 1
+   * - Write of 1 to STATUS.sat in the cycle a pass with saturation is reported
+     - sat stays 1
+   * - Write of 1 to STATUS.sat in the cycle a pass without saturation is
+       reported
+     - sat is cleared
    * - Read of PASS_COUNT or STATUS whose first access cycle is the cycle of an
        update
      - The read returns the value before the update
@@ -539,6 +575,7 @@ Requests that meet
      - Taken as a new baseline, and counts nothing
    * - Pass completing within 200 ns of a reset, as listed under Pass count and
        alignment error
-     - The order is free. The pass may or may not be counted.
+     - The order is free. The pass may or may not be counted, and may or may
+       not set align_err or sat.
    * - ``rst_n`` and ``presetn`` rising together or in either order
      - The order is free. The outcome is the same.

@@ -146,7 +146,12 @@ Control column
        2, one copy of lead stage 2 for each tile row.
    * - Requantizers
      - One for each tile row, four register stages from the drain pins of column 0
-       to the FIFO write.
+       to the FIFO write. From release 1.2 each also flags a row that it clips
+       (see Saturation flag).
+   * - Pass tracker
+     - Counts the drain beats of each pass, delays their valid and last bits to
+       the FIFO write, and keeps the alignment error of each pass, and from
+       release 1.2 its saturation flag, until the pass completes.
    * - Output FIFO
      - 16 data bits and a last bit a beat, ``16L + 16 = 128`` beats deep, with
        registered valid/ready outputs.
@@ -322,6 +327,35 @@ Each requantizer multiplies the INT32 result by RQ_SCALE into a 48-bit product,
 shifts it right by RQ_SHIFT (0 to 47) with rounding half to even, and saturates
 it to INT8. The exact rule is in Interface, Result stream.
 
+Saturation flag
+---------------
+
+The saturation flag is release 1.2's change of the specification, and every
+other part of the design stays as released in release 1.1. It tells software
+that a pass clipped a result, so that it can lower that layer's scale. The rule
+and its timing at the registers are given in Interface, Saturation.
+
+Each requantizer holds the shifted value and its round bit in its third register
+stage, and there it flags the row when the rounded value lies outside -128 to
+127. The rounded value is in range in three cases: bits 47 to 7 of the shifted
+value are zero and the round carries nothing into bit 7 (0 to 127), bits 47 to 7
+are all ones (-128 to -1, which the round can raise to 0 at most), or the shifted
+value is -129 and the round carries into bit 7. In the third case the shift alone
+gives -129, yet the result is -128, so the row is not flagged.
+
+The pass tracker ORs the flags of both requantizers over the rows of a pass and
+queues one flag a pass, in step with the pass's alignment error, so that the core
+reads both when the pass completes. The core keeps one bit that a pass completed
+with saturation since its last status snapshot. Each snapshot takes that bit
+along as its 13th bit and clears it, so a pass's flag travels in the same
+snapshot that first counts the pass. A pass that completes in the cycle of a
+snapshot waits for the next one, as its count does. The APB side sets STATUS.sat
+from each snapshot that it counts, in the same cycle as it adds that snapshot's
+passes to PASS_COUNT and sets align_err, and a snapshot taken as a new baseline
+sets nothing. A core reset clears the core's bit with the rest of the core
+domain, so a saturation that has not been reported is dropped, as an alignment
+mark is.
+
 
 Resets
 ======
@@ -381,7 +415,10 @@ The two clocks are asynchronous. Setup uncertainty is 30 ps and hold uncertainty
 ``sme_clock_gate``, whose test enable is ``scan_en``. Every crossing uses the
 two-flop wrapper ``sme_sync2`` or the reset synchronizer ``sme_reset_sync``. The
 configuration crosses from pclk to clk and the status from clk to pclk, each as a
-four-phase handshake that holds its data stable while the request is high.
+four-phase handshake that holds its data stable while the request is high. The
+core holds its status snapshot longer, until the acknowledge has returned low.
+From release 1.2 the APB side relies on that, because it reads the saturation
+bit of the snapshot one pclk cycle after it captures the rest.
 
 Timing is signed off in two modes. In ``func``, ``scan_en`` is 0 by case analysis,
 and the scan outputs are gated by ``scan_en``, so the scan ports carry no timed

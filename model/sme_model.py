@@ -86,8 +86,8 @@ def check_range(name, value, low, high):
 
 
 # requantizer
-def requantize(x, scale, shift):
-    """Saturate round-half-to-even(x * scale / 2**shift) to INT8."""
+def requantize_rounded(x, scale, shift):
+    """Round-half-to-even(x * scale / 2**shift), before saturation."""
     check_range("x", x, -(1 << 31), (1 << 31) - 1)
     check_range("scale", scale, 0, SCALE_MAX)
     check_range("shift", shift, 0, SHIFT_MAX)
@@ -102,7 +102,22 @@ def requantize(x, scale, shift):
         if remainder > half or (remainder == half and quotient & 1):
             quotient += 1
 
-    return max(INT8_MIN, min(INT8_MAX, quotient))
+    return quotient
+
+
+def requantize(x, scale, shift):
+    """Saturate round-half-to-even(x * scale / 2**shift) to INT8."""
+    return max(INT8_MIN, min(INT8_MAX, requantize_rounded(x, scale, shift)))
+
+
+def saturates(x, scale, shift):
+    """True when the rounded value lies outside INT8 and is clipped.
+
+    Rounding comes first, so 127.5 rounds to 128 and saturates, while
+    -128.5 rounds to -128 and does not.
+    """
+    rounded = requantize_rounded(x, scale, shift)
+    return not INT8_MIN <= rounded <= INT8_MAX
 
 
 # window packing
@@ -237,6 +252,7 @@ class PassResult:
     beats: list
     rows: dict
     marked: bool
+    saturated: bool = False
 
 
 class EngineModel:
@@ -267,6 +283,10 @@ class EngineModel:
         tile t (its slice is then ignored). stray lists tiles that had a
         weight beat without a window inside this pass, before its last
         window.
+
+        saturated in the result is true when any row of the pass, in
+        either tile row, was clipped to INT8. Such a pass sets STATUS.sat
+        when it completes.
         """
         check_range("pass_len", pass_len, PASS_LEN_MIN, PASS_LEN_MAX)
         check_range("scale", scale, 0, SCALE_MAX)
@@ -309,8 +329,11 @@ class EngineModel:
             high = requantize(rows[(tile1, lane1)], scale, shift)
             beats.append(Beat(pack_beat(low, high), beat == BEATS - 1, marks[tile0] or marks[tile1]))
 
+        # flag a clipped row of either tile row
+        saturated = any(saturates(total, scale, shift) for total in rows.values())
+
         self.pending = [False] * TILES
-        return PassResult(beats, rows, any(beat.marked for beat in beats))
+        return PassResult(beats, rows, any(beat.marked for beat in beats), saturated)
 
 
 def engine_pass(pass_len, scale, shift, windows, weights, aligned=None, stray=()):

@@ -190,6 +190,91 @@ def test_requantize_random_against_fraction():
     assert checked > 50000
 
 
+# saturation flag
+@pytest.mark.parametrize("x, scale, shift, rounded, clipped", [
+    (127, 1, 0, 127, False),
+    (-128, 1, 0, -128, False),
+    (128, 1, 0, 128, True),
+    (-129, 1, 0, -129, True),
+    (254, 1, 1, 127, False),
+    (-256, 1, 1, -128, False),
+    (256, 1, 1, 128, True),
+    (-258, 1, 1, -129, True),
+    (127 << 20, 1, 20, 127, False),
+    (-43, 3, 0, -129, True),
+])
+def test_saturation_edges(x, scale, shift, rounded, clipped):
+    assert model.requantize_rounded(x, scale, shift) == rounded
+    assert model.saturates(x, scale, shift) == clipped
+    assert model.requantize(x, scale, shift) == max(-128, min(127, rounded))
+
+
+@pytest.mark.parametrize("x, scale, shift", [
+    (-257, 1, 1),
+    (-513, 1, 2),
+    (-514, 1, 2),
+    (-(257 << 22), 1, 23),
+])
+def test_minus_129_rounded_up_does_not_saturate(x, scale, shift):
+    # the shift alone gives -129 and the round brings it back to -128
+    assert (x * scale) >> shift == -129
+    assert model.requantize_rounded(x, scale, shift) == -128
+    assert not model.saturates(x, scale, shift)
+    assert model.requantize(x, scale, shift) == -128
+
+
+@pytest.mark.parametrize("x, scale, shift, rounded", [
+    (-515, 1, 2, -129),
+    (-259, 1, 1, -130),
+    (-(257 << 22) - 1, 1, 23, -129),
+])
+def test_below_minus_128_and_a_half_saturates(x, scale, shift, rounded):
+    assert model.requantize_rounded(x, scale, shift) == rounded
+    assert model.saturates(x, scale, shift)
+    assert model.requantize(x, scale, shift) == -128
+
+
+@pytest.mark.parametrize("x, scale, shift, clipped", [
+    (255, 1, 1, True),
+    (510, 1, 2, True),
+    (511, 1, 2, True),
+    (509, 1, 2, False),
+    (255 << 23, 1, 24, True),
+    ((255 << 23) - 1, 1, 24, False),
+    (85, 3, 1, True),
+])
+def test_128_by_rounding_alone(x, scale, shift, clipped):
+    # the shift alone stays at 127, so only the round can reach 128
+    assert (x * scale) >> shift == 127
+    assert model.saturates(x, scale, shift) == clipped
+    assert model.requantize_rounded(x, scale, shift) == (128 if clipped else 127)
+    assert model.requantize(x, scale, shift) == 127
+
+
+def test_saturation_random_against_fraction():
+    generator = random.Random(19)
+    clipped = 0
+
+    for _ in range(20000):
+        # keep x inside INT32 for a quotient near 128
+        shift = generator.randint(0, 38)
+        lowest_scale = max(1, ((1 << shift) >> 23) + 1)
+        scale = generator.choice([lowest_scale, 65535, generator.randint(lowest_scale, 65535)])
+
+        # land near either limit, ties included
+        target = generator.choice([-129, -128.5, -128, 127, 127.5, 128]) + generator.choice([-0.25, 0, 0.25])
+        x = int(target * (1 << shift) / scale) + generator.randint(-2, 2)
+        assert INT32_MIN <= x <= INT32_MAX
+
+        exact = round(Fraction(x * scale, 1 << shift))
+        assert model.requantize_rounded(x, scale, shift) == exact, (x, scale, shift)
+        assert model.saturates(x, scale, shift) == (not -128 <= exact <= 127), (x, scale, shift)
+        clipped += model.saturates(x, scale, shift)
+
+    # both outcomes are exercised
+    assert 2000 < clipped < 18000
+
+
 # packing
 def test_window_byte_order():
     activations = list(range(-8, 8))
@@ -430,6 +515,104 @@ def test_mark_of_row_one_tile_marks_shared_beat():
     result = engine.run_pass(PASS_LEN, 1, 0, windows, weights)
     # tile 8 is column 0 of row 1, tile 1 is column 1 of row 0
     assert marked_beats(result) == list(range(0, 2 * LANES))
+
+
+# saturation of a pass
+SAT_WINDOW = 17
+
+
+def valued_pass(values):
+    """Windows and weights whose rows (tile, lane) hold the given INT32 values."""
+    windows = zero_windows()
+    windows[SAT_WINDOW][0] = 1
+    windows[SAT_WINDOW][1] = 127
+    weights = zero_weights()
+
+    # split each value over the activations 1 and 127
+    lanes_of = {}
+    for (tile, lane), value in values.items():
+        high, low = divmod(value, 127)
+        lanes = lanes_of.setdefault(tile, [[(0, 0)] * model.SLOTS for _ in range(LANES)])
+        lanes[lane] = [(low, 0), (high, 1), (0, 0), (0, 0)]
+    for tile, lanes in lanes_of.items():
+        weights[SAT_WINDOW][tile] = model.pack_slice(lanes)
+
+    return windows, weights
+
+
+def every_row(value_of_tile_row):
+    return {(tile, lane): value_of_tile_row[tile // model.COLS]
+            for tile in range(model.TILES) for lane in range(LANES)}
+
+
+@pytest.mark.parametrize("tile, lane, value, beat, high", [
+    (3, 2, 128, 3 * LANES + 2, False),
+    (0, 0, -129, 0, False),
+    (11, 4, -129, 3 * LANES + 4, True),
+    (8, LANES - 1, 200, LANES - 1, True),
+    (7, LANES - 1, 128, BEATS - 1, False),
+    (15, LANES - 1, -16000, BEATS - 1, True),
+])
+def test_one_clipped_row_saturates_pass(tile, lane, value, beat, high):
+    # every other row sits on an edge that does not clip
+    values = every_row({0: 127, 1: -128})
+    values[(tile, lane)] = value
+    windows, weights = valued_pass(values)
+
+    result = model.engine_pass(PASS_LEN, 1, 0, windows, weights)
+
+    assert result.saturated
+    assert not result.marked
+    assert result.rows[(tile, lane)] == value
+    clipped = [key for key, total in result.rows.items() if model.saturates(total, 1, 0)]
+    assert clipped == [(tile, lane)]
+
+    # the port still carries the clipped value, with nothing to show the clip
+    clipped_byte = 0x7F if value > 0 else 0x80
+    data = result.beats[beat].data
+    assert (data >> 8 if high else data) & 0xFF == clipped_byte
+    assert [item.last for item in result.beats] == [False] * (BEATS - 1) + [True]
+
+
+@pytest.mark.parametrize("values, scale, shift", [
+    ({0: 0, 1: 0}, 1, 0),
+    ({0: 127, 1: -128}, 1, 0),
+    ({0: 254, 1: -257}, 1, 1),
+    ({0: 127 * 16, 1: -513 * 4}, 1, 4),
+    ({0: 16000, 1: -16000}, 0, 0),
+])
+def test_pass_without_clipped_row(values, scale, shift):
+    windows, weights = valued_pass(every_row(values))
+    result = model.engine_pass(PASS_LEN, scale, shift, windows, weights)
+    assert not result.saturated
+    assert not any(model.saturates(total, scale, shift) for total in result.rows.values())
+
+
+def test_rounding_to_128_saturates_pass():
+    values = every_row({0: 254, 1: -257})
+    values[(5, 3)] = 255
+    windows, weights = valued_pass(values)
+
+    result = model.engine_pass(PASS_LEN, 1, 1, windows, weights)
+
+    assert result.saturated
+    assert model.unpack_beat(result.beats[5 * LANES + 3].data) == (127, -128)
+
+
+def test_saturation_is_kept_for_each_pass():
+    clipped_windows, clipped_weights = valued_pass({(9, 1): 300})
+    plain_windows, plain_weights = valued_pass({(9, 1): 100})
+    engine = model.EngineModel()
+
+    first = engine.run_pass(PASS_LEN, 1, 0, clipped_windows, clipped_weights)
+    second = engine.run_pass(PASS_LEN, 1, 0, plain_windows, plain_weights)
+    engine.stray_beat(9)
+    third = engine.run_pass(PASS_LEN, 1, 0, clipped_windows, clipped_weights)
+
+    # a marked row still counts, and marks and saturation are independent
+    assert (first.saturated, first.marked) == (True, False)
+    assert (second.saturated, second.marked) == (False, False)
+    assert (third.saturated, third.marked) == (True, True)
 
 
 # golden files
