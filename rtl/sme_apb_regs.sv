@@ -16,7 +16,7 @@ module sme_apb_regs (
   output logic [32:0] config_hold,
   input  logic        config_ack,
   input  logic        status_req,
-  input  logic [11:0] status_snapshot,
+  input  logic [12:0] status_snapshot,
   output logic        status_ack,
   input  logic        core_reset
 );
@@ -68,6 +68,9 @@ module sme_apb_regs (
   logic        align_err;
   logic        align_set;
   logic        align_clear;
+  logic        sat;
+  logic        sat_set;
+  logic        sat_clear;
   logic        config_busy;
   logic [1:0]  reports;
   logic        report_quiet;
@@ -129,7 +132,7 @@ module sme_apb_regs (
       write_error = rq_shift_bad | config_locked;
     end
     if (select_status) begin
-      write_error = (|pwdata[31:3]) | (|pwdata[1:0]);
+      write_error = (|pwdata[31:4]) | (|pwdata[1:0]);
     end
   end
 
@@ -149,7 +152,7 @@ module sme_apb_regs (
       read_data = {26'd0, rq_shift};
     end
     if (select_status) begin
-      read_data = {29'd0, align_err, core_reset_sync, idle};
+      read_data = {28'd0, sat, align_err, core_reset_sync, idle};
     end
     if (select_pass_count) begin
       read_data = pass_count;
@@ -301,7 +304,7 @@ module sme_apb_regs (
   );
 
   always_ff @(posedge snapshot_clk) begin
-    snapshot <= status_snapshot;
+    snapshot <= status_snapshot[11:0];
   end
 
   // Pass and error counts, a fresh or first snapshot only sets the baseline
@@ -322,6 +325,21 @@ module sme_apb_regs (
         last_pass <= snapshot[3:0];
         last_err <= snapshot[7:4];
       end
+    end
+  end
+
+  // Saturation, read from the core's snapshot in the cycle after the
+  // capture: the core holds the snapshot until the acknowledge has gone
+  // back low, so the bit is stable here as the rest of the snapshot is in
+  // the capture cycle. A set wins over a clearing write in the same cycle.
+  assign sat_set = count_update & status_snapshot[12];
+  assign sat_clear = write_done & select_status & pwdata[3];
+
+  always_ff @(posedge pclk) begin
+    if (reset) begin
+      sat <= 1'b0;
+    end else begin
+      sat <= sat_set | (sat & ~sat_clear);
     end
   end
 

@@ -9,10 +9,11 @@ module sme_core_config (
   output logic        config_ack,
   input  logic        status_ack,
   output logic        status_req,
-  output logic [11:0] status_snapshot,
+  output logic [12:0] status_snapshot,
   input  logic        core_idle,
   input  logic        pass_done,
   input  logic        done_err,
+  input  logic        done_sat,
   output logic        enable,
   output logic        loaded,
   output logic        config_wait,
@@ -36,6 +37,8 @@ module sme_core_config (
   logic [3:0]  pass_count;
   logic [3:0]  err_count;
   logic [11:0] snapshot;
+  logic        sat_seen;
+  logic        snapshot_sat;
   logic        staged_clk;
   logic        active_clk;
   logic        snapshot_clk;
@@ -158,6 +161,24 @@ module sme_core_config (
     snapshot <= {enable, fresh, seq, core_idle & ~config_wait, err_count, pass_count};
   end
 
-  assign status_snapshot = snapshot;
+  // Saturation of a pass completed since the last snapshot, taken into the
+  // next snapshot; a completion in the cycle of a snapshot waits for the
+  // one after it
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sat_seen <= 1'b0;
+    end else begin
+      sat_seen <= (sat_seen & ~snapshot_load) | (pass_done & done_sat);
+    end
+  end
+
+  // Held with the snapshot, without a reset
+  always_ff @(posedge clk) begin
+    if (snapshot_load) begin
+      snapshot_sat <= sat_seen;
+    end
+  end
+
+  assign status_snapshot = {snapshot_sat, snapshot};
 
 endmodule

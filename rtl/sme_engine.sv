@@ -48,6 +48,8 @@ module sme_engine
   logic                                 beat_done;
   logic                                 pass_done;
   logic                                 done_err;
+  logic                                 done_sat;
+  logic [ROWS-1:0]                      row_sat;
   logic                                 write_valid;
   logic                                 write_last;
   logic [ROWS-1:0][7:0]                 result_data;
@@ -55,7 +57,7 @@ module sme_engine
   logic [32:0]                          config_hold;
   logic                                 config_ack;
   logic                                 status_req;
-  logic [11:0]                          status_snapshot;
+  logic [12:0]                          status_snapshot;
   logic                                 status_ack;
   logic [ROWS-1:0][WIN_BITS-1:0]        lead_data;
   logic [ROWS-1:0]                      lead_valid;
@@ -596,7 +598,8 @@ module sme_engine
       .in_data   (hop_drain_data[r][0]),
       .scale     (rq_scale),
       .shift     (rq_shift),
-      .out_data  (result_data[r])
+      .out_data  (result_data[r]),
+      .out_sat   (row_sat[r])
     );
   end
 
@@ -606,10 +609,12 @@ module sme_engine
     .reset       (core_reset),
     .drain_valid (hop_drain_valid[0][0]),
     .drain_err   ({hop_drain_err[1][0], hop_drain_err[0][0]}),
+    .row_sat     (row_sat),
     .pass_done   (pass_done),
     .write_valid (write_valid),
     .write_last  (write_last),
-    .done_err    (done_err)
+    .done_err    (done_err),
+    .done_sat    (done_sat)
   );
 
   sme_result_fifo u_result_fifo (
@@ -641,6 +646,7 @@ module sme_engine
     .core_idle       (core_idle),
     .pass_done       (pass_done),
     .done_err        (done_err),
+    .done_sat        (done_sat),
     .enable          (enable),
     .loaded          (loaded),
     .config_wait     (config_wait),

@@ -7,10 +7,12 @@ module sme_pass_tracker
   input  logic            reset,
   input  logic            drain_valid,
   input  logic [ROWS-1:0] drain_err,
+  input  logic [ROWS-1:0] row_sat,
   input  logic            pass_done,
   output logic            write_valid,
   output logic            write_last,
-  output logic            done_err
+  output logic            done_err,
+  output logic            done_sat
 );
 
   localparam int BEAT_BITS = $clog2(BEATS);
@@ -26,6 +28,11 @@ module sme_pass_tracker
   logic [QUEUE_DEPTH-1:0]       err_queue;
   logic [1:0]                   write_pointer;
   logic [1:0]                   read_pointer;
+  logic                         sat_valid;
+  logic                         sat_last;
+  logic                         sat_pass;
+  logic                         pass_sat;
+  logic [QUEUE_DEPTH-1:0]       sat_queue;
 
   // Beat counter
   assign beat_last = drain_valid & (beat == BEAT_BITS'(BEATS - 1));
@@ -77,5 +84,29 @@ module sme_pass_tracker
   end
 
   assign done_err = err_queue[read_pointer];
+
+  // Saturation flag for each pass, from the requantizers' third stage,
+  // whose rows the delay line marks one cycle before write_valid. The flag
+  // of a pass is queued on its last row, after its drain's last beat has
+  // moved the write pointer on.
+  assign sat_valid = valid_delay[DELAY-2];
+  assign sat_last = last_delay[DELAY-2];
+  assign sat_pass = pass_sat | (|row_sat);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pass_sat <= 1'b0;
+    end else if (sat_valid) begin
+      pass_sat <= ~sat_last & sat_pass;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sat_valid & sat_last) begin
+      sat_queue[write_pointer - 2'd1] <= sat_pass;
+    end
+  end
+
+  assign done_sat = sat_queue[read_pointer];
 
 endmodule

@@ -8,7 +8,8 @@ module sme_requantizer (
   input  logic [31:0] in_data,
   input  logic [15:0] scale,
   input  logic [5:0]  shift,
-  output logic [7:0]  out_data
+  output logic [7:0]  out_data,
+  output logic        out_sat
 );
 
   localparam int PRODUCT_BITS = 48;
@@ -57,6 +58,7 @@ module sme_requantizer (
   logic [7:0]        low_sum;
   logic              high_zero;
   logic              high_ones;
+  logic              ones_above;
   logic [7:0]        result_next;
   logic              stage1_clk;
   logic              stage2_clk;
@@ -188,6 +190,7 @@ module sme_requantizer (
   assign low_sum = shifted[7:0] + {7'd0, round_up};
   assign high_zero = ~|shifted[PRODUCT_BITS-1:7];
   assign high_ones = &shifted[PRODUCT_BITS-1:7];
+  assign ones_above = &shifted[PRODUCT_BITS-1:8];
 
   always_comb begin
     if ((high_zero & ~low_sum[7]) | high_ones) begin
@@ -212,5 +215,12 @@ module sme_requantizer (
   end
 
   assign out_data = result;
+
+  // Saturation of the row in stage 3, valid while its valid3 is high: the
+  // rounded value shifted + round_up lies outside -128 to 127. In range are
+  // 0 to 127, -128 to 0 (bits 47 to 7 all ones, where the round can carry
+  // up to 0), and -129 rounded up to -128, whose carry into bit 7 makes bits
+  // 47 to 7 all ones.
+  assign out_sat = ~((high_zero & ~low_sum[7]) | (ones_above & (shifted[7] | low_sum[7])));
 
 endmodule
