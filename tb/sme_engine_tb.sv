@@ -18,6 +18,7 @@ module sme_engine_tb;
   localparam int DATA_SMALL = 1;
   localparam int DATA_EXTREME = 2;
   localparam int DATA_MAXIMUM = 3;
+  localparam int DATA_PLAN = 4;
 
   // weight faults
   localparam int FAULT_NONE = 0;
@@ -117,6 +118,10 @@ module sme_engine_tb;
   int reserved_worst;
   bit golden_mode;
   int golden_limit;
+  int window_limit;
+
+  // Row sums that DATA_PLAN places in the first window of each pass
+  int plan_value [TILES][LANES];
 
   // configuration views
   int shadow_ctrl;
@@ -209,10 +214,13 @@ module sme_engine_tb;
   real done_time [DONE_SLOTS];
   longint done_cycle [DONE_SLOTS];
   bit done_error [DONE_SLOTS];
+  bit done_sat [DONE_SLOTS];
   bit done_ambiguous [DONE_SLOTS];
   int count_first_index;
   real ambiguous_until;
   real align_clear_time;
+  real sat_clear_time;
+  int sat_blamed;
 
   // golden data
   int golden_config [4];
@@ -235,6 +243,7 @@ module sme_engine_tb;
   logic response_error;
   real apb_start_time;
   real apb_done_time;
+  real anchor_time;
 
   // error reporting
   function automatic void fail(string message);
@@ -290,6 +299,7 @@ module sme_engine_tb;
       end
       DATA_EXTREME: return traffic_below(2) == 0 ? 8'h7F : 8'h80;
       DATA_MAXIMUM: return 8'h80;
+      DATA_PLAN: return 8'h01;
       default: return traffic_random() >> 20;
     endcase
   endfunction
@@ -321,6 +331,47 @@ module sme_engine_tb;
     return slice;
   endfunction
 
+  // Build a planned slice. Every activation is 1, so each row's sum is the sum of its slot values.
+  function automatic logic [TILE_WGT_BITS-1:0] plan_slice(int tile, bit first);
+    logic [TILE_WGT_BITS-1:0] slice;
+    int rest;
+    int part;
+    slice = random_bits();
+    for (int lane = 0; lane < lane_count; lane++) begin
+      rest = first ? plan_value[tile][lane] : 0;
+      for (int s = 0; s < slot_count; s++) begin
+        part = rest > 127 ? 127 : (rest < -128 ? -128 : rest);
+        rest = rest - part;
+        slice[LANE_WGT_BITS*lane + SLOT_BITS*s +: 8] = part[7:0];
+      end
+      if (rest != 0) begin
+        fail($sformatf("planned sum %0d of tile %0d lane %0d does not fit one window", plan_value[tile][lane], tile, lane));
+      end
+    end
+    return slice;
+  endfunction
+
+  // set every planned row sum, then single rows by tile row, column and lane
+  function automatic void plan_all(int row0_value, int row1_value);
+    for (int t = 0; t < tile_count; t++) begin
+      for (int lane = 0; lane < lane_count; lane++) begin
+        plan_value[t][lane] = (t < COLS) ? row0_value : row1_value;
+      end
+    end
+  endfunction
+
+  function automatic void plan_row(int row, int column, int lane, int value);
+    plan_value[row * COLS + column][lane] = value;
+  endfunction
+
+  // set beat n of both tile rows to first + step * n
+  function automatic void plan_ramp(int first, int step);
+    for (int n = 0; n < BEATS; n++) begin
+      plan_row(0, n / LANES, n % LANES, first + step * n);
+      plan_row(1, n / LANES, n % LANES, first + step * n);
+    end
+  endfunction
+
   // reference arithmetic
   function automatic int lane_sum(logic [TILE_WGT_BITS-1:0] slice, int lane, logic [WIN_BITS-1:0] window);
     int sum;
@@ -335,7 +386,8 @@ module sme_engine_tb;
     return sum;
   endfunction
 
-  function automatic logic [7:0] requantize(int value, int scale, int shift);
+  // shifted and rounded, before saturation
+  function automatic longint rounded(int value, int scale, int shift);
     longint product;
     longint quotient;
     longint remainder;
@@ -351,6 +403,12 @@ module sme_engine_tb;
         quotient = quotient + 1;
       end
     end
+    return quotient;
+  endfunction
+
+  function automatic logic [7:0] requantize(int value, int scale, int shift);
+    longint quotient;
+    quotient = rounded(value, scale, shift);
     if (quotient > 127) quotient = 127;
     if (quotient < -128) quotient = -128;
     return quotient[7:0];
@@ -472,6 +530,8 @@ module sme_engine_tb;
       target = int'((now + 2 + tile_column) % RING);
       if (golden_mode) begin
         slice = golden_weights[id * TILES + t][TILE_WGT_BITS-1:0];
+      end else if (data_mode == DATA_PLAN) begin
+        slice = plan_slice(t, issue_first[slot]);
       end else begin
         slice = random_slice();
       end
@@ -549,6 +609,8 @@ module sme_engine_tb;
     int lane;
     logic [15:0] expected;
     bit any_error;
+    bit any_sat;
+    longint value;
     string mark_text;
 
     if (result_pass >= passes_started) begin
@@ -586,14 +648,27 @@ module sme_engine_tb;
       for (int t = 0; t < tile_count; t++) begin
         any_error = any_error | pass_error[slot][t];
       end
+
+      // Find rows whose rounded value lies outside the INT8 range
+      any_sat = 1'b0;
+      for (int t = 0; t < tile_count; t++) begin
+        for (int l = 0; l < lane_count; l++) begin
+          value = rounded(pass_result[slot][t][l], pass_scale_of[slot], pass_shift_of[slot]);
+          if (value > 127 || value < -128) begin
+            any_sat = 1'b1;
+          end
+        end
+      end
+
       done_time[passes_done % DONE_SLOTS] = $realtime;
       done_cycle[passes_done % DONE_SLOTS] = now;
       done_error[passes_done % DONE_SLOTS] = any_error;
+      done_sat[passes_done % DONE_SLOTS] = any_sat;
       done_ambiguous[passes_done % DONE_SLOTS] = !presetn || $realtime <= ambiguous_until;
       passes_done = passes_done + 1;
       result_pass = result_pass + 1;
       result_beat = 0;
-      mark_text = any_error ? ", alignment mark" : "";
+      mark_text = {any_error ? ", alignment mark" : "", any_sat ? ", saturation" : ""};
       note($sformatf("pass %0d complete (%0d windows, scale %0d, shift %0d%0s)", passes_done - 1,
                      pass_len_of[slot], pass_scale_of[slot], pass_shift_of[slot], mark_text));
     end
@@ -701,6 +776,9 @@ module sme_engine_tb;
         offer = 1'b1;
       end
       if (golden_mode && next_window_id >= golden_limit) begin
+        offer = 1'b0;
+      end
+      if (window_limit >= 0 && next_window_id >= window_limit) begin
         offer = 1'b0;
       end
       if (offer) begin
@@ -933,6 +1011,9 @@ module sme_engine_tb;
         if (value[2]) begin
           align_clear_time = apb_done_time;
         end
+        if (value[3]) begin
+          sat_clear_time = apb_done_time;
+        end
       end
       default: ;
     endcase
@@ -940,8 +1021,8 @@ module sme_engine_tb;
 
   // checks on every STATUS value
   function automatic void check_status(logic [31:0] value);
-    if (value[31:3] !== '0) begin
-      fail($sformatf("STATUS reads %h, bits above [2] set", value));
+    if (value[31:4] !== '0) begin
+      fail($sformatf("STATUS reads %h, bits above [3] set", value));
     end
     if (value[1] === 1'b1 && value[0] !== 1'b1) begin
       fail("STATUS.idle low while STATUS.core_reset is high");
@@ -955,6 +1036,7 @@ module sme_engine_tb;
       end
     end
     check_align(value[2]);
+    check_sat(value[3]);
   endfunction
 
   // sticky alignment error against the completed passes
@@ -980,6 +1062,37 @@ module sme_engine_tb;
     end
     if (!may && bit_value !== 1'b0) begin
       fail("STATUS.align_err reads 1 although no pass with an alignment mark completed");
+    end
+  endfunction
+
+  // Judge sticky saturation against the completed passes. A missing set is
+  // reported once for each pass, so that polling loops do not flood the log.
+  function automatic void check_sat(logic bit_value);
+    bit must;
+    bit may;
+    int index;
+    int newest;
+    must = 1'b0;
+    may = 1'b0;
+    newest = -1;
+    for (int k = count_first_index; k < passes_done; k++) begin
+      index = k % DONE_SLOTS;
+      if (done_sat[index]) begin
+        if (done_time[index] > sat_clear_time && done_time[index] <= apb_start_time - 200.0 && !done_ambiguous[index]) begin
+          must = 1'b1;
+          newest = k;
+        end
+        if (done_time[index] > sat_clear_time - 200.0) begin
+          may = 1'b1;
+        end
+      end
+    end
+    if (must && bit_value !== 1'b1 && newest > sat_blamed) begin
+      fail($sformatf("STATUS.sat reads 0 after pass %0d with a saturated row completed", newest));
+      sat_blamed = newest;
+    end
+    if (!may && bit_value !== 1'b0) begin
+      fail("STATUS.sat reads 1 although no pass with a saturated row completed");
     end
   endfunction
 
@@ -1126,6 +1239,7 @@ module sme_engine_tb;
     presetn_rise_time = $realtime;
     ambiguous_until = $realtime + 200.0;
     align_clear_time = $realtime;
+    sat_clear_time = $realtime;
   endtask
 
   // power-up reset of both domains
@@ -1244,9 +1358,11 @@ module sme_engine_tb;
     note("read-only, W1C and unmapped offsets");
     write_register(REG_STATUS, 32'h1, 1'b1);
     write_register(REG_STATUS, 32'h2, 1'b1);
-    write_register(REG_STATUS, 32'h8, 1'b1);
+    write_register(REG_STATUS, 32'h8, 1'b0);
+    write_register(REG_STATUS, 32'h10, 1'b1);
     write_register(REG_STATUS, 32'h8000_0000, 1'b1);
     write_register(REG_STATUS, 32'h4, 1'b0);
+    write_register(REG_STATUS, 32'hC, 1'b0);
     write_register(REG_STATUS, 32'h0, 1'b0);
     write_register(REG_PASS_COUNT, 32'h0, 1'b1);
     write_register(REG_PASS_COUNT, 32'h5, 1'b1);
@@ -1352,8 +1468,9 @@ module sme_engine_tb;
     if (value[2] !== 1'b1) begin
       fail("STATUS.align_err not set after a late weight beat");
     end
+    // Leave sat to the check on every STATUS read, since random data saturates some passes
     write_register(REG_STATUS, 32'h6, 1'b1);
-    expect_register(REG_STATUS, value);
+    expect_status(value[3:0], 4'b0111, "after a STATUS write with pslverr");
     write_register(REG_STATUS, 32'h4, 1'b0);
     read_status();
     wait_passes(1, 2000);
@@ -1382,7 +1499,7 @@ module sme_engine_tb;
       fail("STATUS.align_err not set after a missing weight beat");
     end
     write_register(REG_STATUS, 32'h4, 1'b0);
-    expect_register(REG_STATUS, 32'h0);
+    expect_status(4'b0000, 4'b0111, "after a write of 1 to align_err");
 
     note("stray weight beat between passes");
     write_register(REG_CTRL, 32'h0, 1'b0);
@@ -1408,7 +1525,7 @@ module sme_engine_tb;
     write_register(REG_STATUS, 32'h4, 1'b0);
     wait_passes(2, 3000);
     #250.0;
-    expect_register(REG_STATUS, 32'h0);
+    expect_status(4'b0000, 4'b0111, "two passes after the marked pass was cleared");
     drain_engine(5000);
   endtask
 
@@ -1683,6 +1800,353 @@ module sme_engine_tb;
     if (golden_beat != golden_passes * BEATS) begin
       fail($sformatf("%0d golden beats checked, expected %0d", golden_beat, golden_passes * BEATS));
     end
+    golden_mode = 1'b0;
+  endtask
+
+  // STATUS bit by bit, for the bits in mask
+  function automatic void compare_status(logic [31:0] value, logic [3:0] expected, logic [3:0] mask, string when);
+    string names [4];
+    names[0] = "idle";
+    names[1] = "core_reset";
+    names[2] = "align_err";
+    names[3] = "sat";
+    for (int b = 0; b < 4; b++) begin
+      if (mask[b] && value[b] !== expected[b]) begin
+        fail($sformatf("STATUS.%s reads %b %s, expected %b (STATUS %h)", names[b], value[b], when, expected[b], value));
+      end
+    end
+  endfunction
+
+  task automatic expect_status(logic [3:0] expected, logic [3:0] mask, string when);
+    logic [31:0] value;
+    read_register(REG_STATUS, value);
+    compare_status(value, expected, mask, when);
+  endtask
+
+  // Poll PASS_COUNT and STATUS in turn until the pass is counted. Each STATUS
+  // read is judged against the counts read just before and just after it.
+  task automatic poll_report(int target, bit sat_expected, string label);
+    logic [31:0] count;
+    logic [31:0] value;
+    bit counted_before;
+    bit was_clear;
+    read_register(REG_STATUS, value);
+    was_clear = (value[3] === 1'b0);
+    read_register(REG_PASS_COUNT, count);
+    for (int i = 0; i < 40; i++) begin
+      counted_before = (int'(count) >= target);
+      read_register(REG_STATUS, value);
+      read_register(REG_PASS_COUNT, count);
+      if (was_clear && value[3] === 1'b1 && !counted_before && int'(count) < target) begin
+        fail($sformatf("STATUS.sat seen before PASS_COUNT counts the pass, %s", label));
+      end
+      if (counted_before) begin
+        if (value[3] !== sat_expected) begin
+          fail($sformatf("STATUS.sat reads %b after PASS_COUNT counts the pass, expected %b, %s", value[3], sat_expected, label));
+        end
+        return;
+      end
+    end
+    fail($sformatf("PASS_COUNT never reached %0d, %s", target, label));
+  endtask
+
+  // Run one pass of planned sums and follow its report
+  task automatic sat_pass(bit sat_expected, string label);
+    logic [31:0] count;
+    note(label);
+    read_register(REG_PASS_COUNT, count);
+    window_limit = next_window_id + run_pass_len;
+    poll_report(int'(count) + 1, sat_expected, label);
+  endtask
+
+  task automatic clear_sat(logic [31:0] data, string when);
+    write_register(REG_STATUS, data, 1'b0);
+    expect_status(4'b0000, 4'b1111, when);
+  endtask
+
+  // One trial for the cycle of a report. The status crossing runs freely, so
+  // each trial restarts it with a core reset released on a fixed pclk phase.
+  // One pass then runs with a window every cycle and res_ready high, and
+  // every trial sees the report of its pass on the same pclk edge, counted
+  // from the anchor, the first pclk edge after the pass's first result beat.
+  // The access has its setup phase after edge edges + 1, the anchor being
+  // edge 0. The task returns the value read, or STATUS read 300 ns after a
+  // write, and PASS_COUNT from before the pass. clear holds the STATUS bits
+  // written, both at the start of the trial and by the access.
+  task automatic report_trial(int edges, logic [11:0] address, bit write, logic [31:0] clear,
+                              output logic [31:0] value, output logic [31:0] start_count);
+    int first;
+    longint start;
+
+    // restart the core, released on a fixed pclk phase
+    window_limit = next_window_id;
+    @(posedge pclk);
+    #2.0;
+    rst_n = 1'b0;
+    rst_fall_time = $realtime;
+    mark_core_reset_ambiguity();
+    repeat (6) @(posedge pclk);
+    #2.0;
+    rst_n = 1'b1;
+    first = passes_started;
+    window_limit = next_window_id + run_pass_len;
+
+    // clear the flags and take the count before the pass reports
+    write_register(REG_STATUS, clear, 1'b0);
+    read_register(REG_PASS_COUNT, start_count);
+
+    // anchor on the pclk edge after the first result beat
+    start = cycle;
+    while (result_pass == first && result_beat == 0) begin
+      @(posedge clk);
+      if (cycle - start > 2000) begin
+        stop_run("no result beat in a report trial");
+      end
+    end
+    @(posedge pclk);
+    anchor_time = $realtime;
+    repeat (edges) @(posedge pclk);
+    #0.5;
+    if (write) begin
+      note($sformatf("trial: write to %h set up on edge %0d", address, edges + 1));
+    end else begin
+      note($sformatf("trial: read of %h set up on edge %0d", address, edges + 1));
+    end
+    apb_call(write, address, clear, 0, 1'b0, 32'h0, 1'b1, 1'b0);
+    value = response_data;
+    if (write) begin
+      #300.0;
+      read_register(REG_STATUS, value);
+    end
+  endtask
+
+  // setup edge of the last access, counted from the anchor
+  function automatic int setup_edge();
+    return $rtoi((apb_start_time - 1.0 - anchor_time) / 10.0 + 0.5);
+  endfunction
+
+  // Find the report cycle, then read and write STATUS around it
+  task automatic run_sat_cycle();
+    logic [31:0] value;
+    logic [31:0] start_count;
+    int old_edge;
+    int new_edge;
+    int report_edge;
+
+    note("report cycle: coarse PASS_COUNT reads in one trial");
+    plan_all(0, 0);
+    plan_row(1, 2, 3, 128);
+    report_trial(0, REG_PASS_COUNT, 1'b0, 32'h8, value, start_count);
+    old_edge = -1;
+    new_edge = setup_edge();
+    while (value == start_count) begin
+      old_edge = new_edge;
+      read_register(REG_PASS_COUNT, value);
+      new_edge = setup_edge();
+      if (new_edge > 60) begin
+        stop_run("PASS_COUNT did not count the trial's pass within 60 pclk edges");
+      end
+    end
+    if (old_edge < 0) begin
+      fail("PASS_COUNT counted the pass in the first read after its first result beat");
+    end
+    note($sformatf("PASS_COUNT new in a read set up on edge %0d, old on edge %0d", new_edge, old_edge));
+
+    // Narrow to the first setup edge whose read sees the new count, one trial an edge
+    report_edge = new_edge;
+    for (int edge_index = old_edge + 1; edge_index < new_edge; edge_index++) begin
+      report_trial(edge_index - 1, REG_PASS_COUNT, 1'b0, 32'h8, value, start_count);
+      if (value != start_count) begin
+        report_edge = edge_index;
+        break;
+      end
+    end
+    note($sformatf("report found on edge %0d, the first setup edge whose read sees the new count", report_edge));
+    if (report_edge < 4) begin
+      stop_run("report too close to the anchor to place a write before it");
+    end
+
+    // The count and sat must move on the same edge
+    note("STATUS read one edge before and on the report");
+    report_trial(report_edge - 2, REG_STATUS, 1'b0, 32'h8, value, start_count);
+    compare_status(value, 4'b0000, 4'b1100, "in the pclk cycle before the report that counts its pass");
+    report_trial(report_edge - 1, REG_STATUS, 1'b0, 32'h8, value, start_count);
+    compare_status(value, 4'b1000, 4'b1100, "in the first pclk cycle after the report that counts its pass");
+
+    // A clearing write completes one cycle before, in, and one cycle after the set
+    note("clearing write completing one pclk cycle before the set");
+    report_trial(report_edge - 4, REG_STATUS, 1'b1, 32'h8, value, start_count);
+    compare_status(value, 4'b1000, 4'b1111, "after a clearing write one cycle before the set");
+    note("clearing write completing in the pclk cycle of the set");
+    report_trial(report_edge - 3, REG_STATUS, 1'b1, 32'h8, value, start_count);
+    compare_status(value, 4'b1000, 4'b1111, "after a clearing write in the cycle of the set");
+    note("clearing write completing one pclk cycle after the set");
+    report_trial(report_edge - 2, REG_STATUS, 1'b1, 32'h8, value, start_count);
+    compare_status(value, 4'b0000, 4'b1111, "after a clearing write one cycle after the set");
+
+    // Mark the pass too, and clear both flags in the cycle that sets both
+    note("write of 1 to align_err and sat in the pclk cycle of a report that sets both");
+    fault_window = next_window_id + 10;
+    fault_tile = 11;
+    fault_kind = FAULT_LATE;
+    report_trial(report_edge - 3, REG_STATUS, 1'b1, 32'hC, value, start_count);
+    compare_status(value, 4'b1100, 4'b1111, "after a write of 1 to both flags in the cycle of a report that sets both");
+    write_register(REG_STATUS, 32'h4, 1'b0);
+
+    // Repeat the narrowest count reads, so that a moved report edge is seen
+    report_trial(report_edge - 2, REG_PASS_COUNT, 1'b0, 32'h8, value, start_count);
+    if (value != start_count) begin
+      fail("report trials not repeatable: PASS_COUNT moved one edge earlier than before");
+    end
+    report_trial(report_edge - 1, REG_PASS_COUNT, 1'b0, 32'h8, value, start_count);
+    if (value != start_count + 1) begin
+      fail($sformatf("report trials not repeatable: PASS_COUNT reads %0d on the report edge, expected %0d", value, start_count + 1));
+    end
+  endtask
+
+  task automatic run_sat();
+    logic [31:0] value;
+    int first;
+    longint start;
+    data_mode = DATA_PLAN;
+    window_mode = 1;
+    window_limit = next_window_id;
+    ready_mode = 0;
+    plan_all(0, 0);
+    configure(64, 1, 0);
+    expect_status(4'b0001, 4'b1111, "after power-up");
+    enable_engine();
+
+    // one saturated row in each requantizer, the last one in beat 55
+    plan_row(0, 3, 2, 128);
+    sat_pass(1'b1, "128 in tile (0, 3) lane 2, requantizer 0 only");
+    expect_status(4'b1000, 4'b1111, "after 128 in requantizer 0");
+    clear_sat(32'h8, "after a clearing write");
+
+    plan_all(0, 0);
+    plan_row(1, 5, 4, -129);
+    sat_pass(1'b1, "-129 in tile (1, 5) lane 4, requantizer 1 only");
+    expect_status(4'b1000, 4'b1111, "after -129 in requantizer 1");
+    clear_sat(32'h8, "after a clearing write");
+
+    plan_all(0, 0);
+    plan_row(0, 7, 6, 128);
+    sat_pass(1'b1, "128 in the last row of requantizer 0, beat 55");
+    expect_status(4'b1000, 4'b1111, "after 128 in the last row");
+    note("pslverr on STATUS bit 4, with and without bit 3");
+    write_register(REG_STATUS, 32'h18, 1'b1);
+    write_register(REG_STATUS, 32'h10, 1'b1);
+    expect_status(4'b1000, 4'b1111, "after STATUS writes with pslverr");
+    clear_sat(32'h8, "after a clearing write");
+
+    plan_all(0, 0);
+    plan_row(1, 7, 6, -129);
+    sat_pass(1'b1, "-129 in the last row of requantizer 1, beat 55");
+    clear_sat(32'hC, "after a write of 1 to bits 2 and 3");
+
+    // edge values that must not set sat
+    plan_all(127, -128);
+    sat_pass(1'b0, "every row 127 in requantizer 0 and -128 in requantizer 1");
+    sat_pass(1'b0, "every row 127 and -128 again");
+    plan_all(-128, 127);
+    sat_pass(1'b0, "every row -128 in requantizer 0 and 127 in requantizer 1");
+    expect_status(4'b0000, 4'b1111, "after three passes at 127 and -128");
+
+    // ties at shift 1
+    note("shift 1 for the rounding ties");
+    write_register(REG_CTRL, 32'h0, 1'b0);
+    configure(64, 1, 1);
+    enable_engine();
+    plan_all(-257, 254);
+    sat_pass(1'b0, "-257 shifts to -129 and rounds up to -128, 254 gives 127");
+    expect_status(4'b0000, 4'b1111, "after -128.5 rounded to -128");
+    plan_all(0, 0);
+    plan_row(1, 2, 5, 255);
+    sat_pass(1'b1, "255 shifts to 127 and rounds up to 128");
+    clear_sat(32'h8, "after a clearing write");
+
+    // Scale 255 at shift 8 turns 128 into the tie 127.5 and -128 into -127.5
+    note("scale 255, shift 8, a ramp of sums through the multiplier");
+    write_register(REG_CTRL, 32'h0, 1'b0);
+    configure(64, 255, 8);
+    enable_engine();
+    plan_ramp(-126, 4);
+    plan_row(0, 0, 0, -128);
+    plan_row(1, 7, 6, 127);
+    sat_pass(1'b0, "-128 gives -127.5 and rounds to -128, 127 gives 126.5 and rounds to 126");
+    expect_status(4'b0000, 4'b1111, "after a ramp at scale 255 within the range");
+    plan_row(1, 7, 6, 128);
+    sat_pass(1'b1, "128 gives 127.5 and rounds to 128");
+    clear_sat(32'h8, "after a clearing write");
+    write_register(REG_CTRL, 32'h0, 1'b0);
+    configure(64, 1, 0);
+    enable_engine();
+
+    // sat and align_err from one pass
+    plan_all(0, 0);
+    plan_row(0, 0, 0, -129);
+    fault_window = next_window_id + 10;
+    fault_tile = 6;
+    fault_kind = FAULT_LATE;
+    note("-129 in the first row and a late weight beat in one pass");
+    window_limit = next_window_id + run_pass_len;
+    wait_passes(1, 3000);
+    for (int i = 0; i < 40; i++) begin
+      read_register(REG_STATUS, value);
+      if (value[3:2] !== 2'b00) break;
+    end
+    compare_status(value, 4'b1100, 4'b1111, "in the first read that shows the report of a pass with both");
+    write_register(REG_STATUS, 32'h4, 1'b0);
+    expect_status(4'b1000, 4'b1111, "after a write of 1 to align_err alone");
+    clear_sat(32'h8, "after a write of 1 to sat");
+
+    run_sat_cycle();
+
+    // core reset after the saturated row left the requantizer, before beat 55
+    note("core reset in mid-pass, after beat 20 of a pass with 128 in beat 0");
+    plan_all(0, 0);
+    plan_row(0, 0, 0, 128);
+    write_register(REG_STATUS, 32'h8, 1'b0);
+    first = passes_started;
+    window_limit = next_window_id + run_pass_len;
+    start = cycle;
+    while (!(result_pass == first && result_beat >= 20)) begin
+      @(posedge clk);
+      if (cycle - start > 3000) begin
+        stop_run("no beat 20 before the core reset");
+      end
+    end
+    assert_core_reset(0.4);
+    #60.0;
+    @(posedge clk);
+    #(0.6 * period_ns);
+    rst_n = 1'b1;
+    #400.0;
+    expect_status(4'b0000, 4'b1111, "after a core reset dropped the saturated pass");
+    plan_all(0, 0);
+    sat_pass(1'b0, "clean pass after the core reset");
+    plan_row(0, 0, 0, 128);
+    sat_pass(1'b1, "128 in beat 0 after the core reset");
+    expect_status(4'b1000, 4'b1111, "after a saturated pass that followed the core reset");
+
+    // APB reset with sat set
+    note("APB reset with sat set");
+    @(posedge pclk);
+    #3.3;
+    assert_apb_reset();
+    #60.0;
+    release_apb_reset();
+    #100.0;
+    expect_status(4'b0000, 4'b1110, "after the APB reset");
+    wait_idle(6000);
+    expect_status(4'b0001, 4'b1111, "once idle after the APB reset");
+    enable_engine();
+    plan_all(0, 0);
+    plan_row(1, 0, 1, 128);
+    sat_pass(1'b1, "128 in tile (1, 0) lane 1 after the APB reset");
+    expect_status(4'b1000, 4'b1111, "after a saturated pass that followed the APB reset");
+    drain_engine(5000);
+    expect_status(4'b1001, 4'b1111, "drained with sat set");
   endtask
 
   task automatic requant_case(int scale, int shift, int mode, string label);
@@ -1713,9 +2177,48 @@ module sme_engine_tb;
     drain_engine(6000);
   endtask
 
+  // Split a comma-separated list of tests, which run one after the other
+  function automatic void split_tests(string text, ref string names [$]);
+    int start;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        names.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  function automatic real watchdog_for(string name);
+    case (name)
+      "reset_min": return 60.0;
+      "requant", "sat": return 25.0;
+      "config", "align": return 20.0;
+      default: return 12.0;
+    endcase
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": run_workload();
+      "k4096": run_k4096();
+      "k1024_stress": run_k1024_stress();
+      "config": run_config();
+      "align": run_align();
+      "core_reset": run_core_reset();
+      "apb_reset": run_apb_reset();
+      "reset_min": run_reset_min();
+      "golden": run_golden();
+      "requant": run_requant();
+      "sat": run_sat();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   // main sequence
   initial begin
     real offset;
+    string tests [$];
     errors = 0;
     finished = 1'b0;
     period_ns = 0.0;
@@ -1765,6 +2268,7 @@ module sme_engine_tb;
     reserved_worst = 0;
     golden_mode = 1'b0;
     golden_limit = 0;
+    window_limit = -1;
     golden_beat = 0;
     golden_passes = 0;
     shadow_ctrl = 0;
@@ -1822,6 +2326,7 @@ module sme_engine_tb;
       tile_err[t] = 1'b0;
       for (int lane = 0; lane < lane_count; lane++) begin
         tile_acc[t][lane] = 0;
+        plan_value[t][lane] = 0;
       end
     end
     passes_started = 0;
@@ -1838,20 +2343,22 @@ module sme_engine_tb;
     count_first_index = 0;
     ambiguous_until = 0.0;
     align_clear_time = 0.0;
+    sat_clear_time = 0.0;
+    sat_blamed = -1;
     apb_start_time = 0.0;
     apb_done_time = 0.0;
+    anchor_time = 0.0;
 
     // clocks, with a seed-dependent APB phase in the reset runs
+    split_tests(test_name, tests);
     offset = 3.7;
-    if (test_name == "core_reset" || test_name == "apb_reset" || test_name == "reset_min") begin
-      offset = 1.37 + 0.1 * real'((seed * 37) % 80);
+    watchdog_us = 0.0;
+    foreach (tests[i]) begin
+      if (tests[i] == "core_reset" || tests[i] == "apb_reset" || tests[i] == "reset_min") begin
+        offset = 1.37 + 0.1 * real'((seed * 37) % 80);
+      end
+      watchdog_us = watchdog_us + watchdog_for(tests[i]);
     end
-    case (test_name)
-      "reset_min": watchdog_us = 60.0;
-      "requant": watchdog_us = 25.0;
-      "config", "align": watchdog_us = 20.0;
-      default: watchdog_us = 12.0;
-    endcase
     begin
       real requested;
       requested = 1.0;
@@ -1869,19 +2376,10 @@ module sme_engine_tb;
     end
 
     power_up();
-    case (test_name)
-      "workload": run_workload();
-      "k4096": run_k4096();
-      "k1024_stress": run_k1024_stress();
-      "config": run_config();
-      "align": run_align();
-      "core_reset": run_core_reset();
-      "apb_reset": run_apb_reset();
-      "reset_min": run_reset_min();
-      "golden": run_golden();
-      "requant": run_requant();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (tests[i]) begin
+      test_name = tests[i];
+      run_test(tests[i]);
+    end
 
     // final accounting
     if (result_pass != passes_started) begin
