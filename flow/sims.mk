@@ -24,7 +24,7 @@ sim-latency-fault:
 	bash tests/sims/run_rtl_sim.sh latency --fault
 
 # scan shift through every chain of the placed tile and engine
-sim-scan: build/sme_tile/3_place.odb build/sme_engine/3_place.odb
+sim-scan: build/sme_tile/3_place.odb build/sme_engine/final.odb
 	$(SIMS_PYTHON) tests/sims/run_scan.py
 
 sim-scan-fault: build/sme_tile/3_place.odb

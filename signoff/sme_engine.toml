@@ -14,6 +14,19 @@ synth = "build/sme_engine/1_synth.v"
 odb = "build/sme_engine/$stage.odb"
 gds = "build/sme_engine/final.gds"
 
+# Release 1.2 is a metal-only change of release 1.1's layout (base.odb):
+# spare cells take the new logic in place of their tie nets, and every
+# cell, fill cell, pin and clock tree cell stays where release 1.1 put it.
+# The change is routed on M2 to M7, so M8 and M9 and the vias above M7 stay.
+# STATUS.sat is a pclk register and every spare flop was placed on clk, so
+# the flop that takes it has its clock pin moved to a pclk leaf net in metal.
+[frozen]
+start = "build/sme_engine/base.odb"
+keep = ["base_layers", "pins", "outline", "ports", "clock_tree"]
+layers = ["M8", "M9", "V7", "V8", "V9"]
+except = ["spare_sequencer_flop_0"]
+reason = "spare_sequencer_flop_0 holds STATUS.sat, a pclk register, so its clock pin moves from a clk leaf net to the pclk leaf net of the APB registers beside it"
+
 # modes
 [[mode]]
 name = "func"

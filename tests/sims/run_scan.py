@@ -19,7 +19,7 @@ THREADS = 3
 
 DATABASES = {
     "tile": ROOT / "build" / "sme_tile" / "3_place.odb",
-    "engine": ROOT / "build" / "sme_engine" / "3_place.odb",
+    "engine": ROOT / "build" / "sme_engine" / "final.odb",
 }
 
 

@@ -8,8 +8,8 @@ read_db $::env(SCAN_DATABASE)
 set block [ord::get_db_block]
 puts "scan: read $::env(SCAN_DATABASE), [llength [$block getInsts]] instances"
 
-# Leave the tap cells out, since they have no logic
-write_verilog -remove_cells {TAPCELL*} $::env(SCAN_NETLIST)
+# Leave the tap and fill cells out, since they have no logic
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(SCAN_NETLIST)
 puts "scan: wrote $::env(SCAN_NETLIST)"
 
 # Next stop of a chain from a net: the flops whose SI it reaches, the scan
