@@ -22,9 +22,9 @@ include flow/stage.mk
 help:
 	@echo "targets: test ci synth-tile place-tile synth-engine place-engine signoff"
 
-# Tests of the model, the tile and the requantizer
-.PHONY: test model-test tile-bench unit-test
-test: model-test tile-bench unit-test
+# Tests of the model, the tile, the requantizer and the release 1.1 base checks
+.PHONY: test model-test tile-bench unit-test base-checks
+test: model-test tile-bench unit-test base-checks
 
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests
@@ -35,6 +35,9 @@ tile-bench:
 
 unit-test:
 	bash tests/unit/run_requant.sh
+
+base-checks:
+	sh tests/unit/run_base_checks.sh
 
 # Function checks of both levels, side by side
 SIGNOFF_JOBS ?= 7
@@ -96,4 +99,4 @@ after-signoff:
 own-checks: build/sme_tile/final.odb build/sme_engine/final.odb
 	$(MAKE) -j1 -k check-targets check-shares sims check-targets-fault check-shares-fault sims-fault \
 	  flat-timing check-model-flat check-clock check-flat-timing-fault check-model-flat-fault check-clock-fault \
-	  check-engine-view check-engine-view-fault
+	  check-engine-view check-engine-view-fault check-patch-plan-engine check-patch-plan-engine-fault patch-report-engine

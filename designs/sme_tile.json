@@ -56,8 +56,8 @@
       "+test=reset_min +kind=0 +seed=8",
       "+test=reset_min +kind=1 +seed=9",
       "+test=reset_min +kind=2 +seed=10",
-      "+test=golden",
-      "+test=requant"
+      "+test=golden,requant",
+      "+test=sat"
     ]
   },
   "spec": "doc/spec.rst",

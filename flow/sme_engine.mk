@@ -78,7 +78,7 @@ $(eval $(call stage,$(ENGINE)/4_cts.odb,$(ENGINE)/3_place.odb $(ENGINE_CORNER_VI
 	$(ENGINE_ENV) $(ENGINE_OPENROAD) flow/sme_engine/cts.tcl > $(ENGINE)/4_cts.log 2>&1 || { tail -20 $(ENGINE)/4_cts.log; exit 1; } && \
 	flow/common/log_gate.sh $(ENGINE)/4_cts.log))
 
-.PHONY: global-route-engine route-engine eco-engine base-engine check-base patch-engine final-engine gds-engine shift-timing-engine
+.PHONY: global-route-engine route-engine eco-engine base-engine check-base patch-engine patch-report-engine final-engine gds-engine shift-timing-engine
 
 # global route with repair on the routed wires, judged before detailed route
 global-route-engine: $(ENGINE)/5_1_grt.odb
@@ -153,6 +153,17 @@ $(eval $(call stage,$(ENGINE)/final.odb,$(ENGINE)/7_patch.odb $(ENGINE_CORNER_VI
 
 # The final stage writes the extraction beside the database
 $(ENGINE)/final.spef: $(ENGINE)/final.odb ;
+
+# Layers whose shapes the patch changed, against the base DEF, and a
+# picture of the control column with the used spares marked
+patch-report-engine: $(ENGINE)/patch_layers.rpt
+
+$(eval $(call stage,$(ENGINE)/patch_layers.rpt,$(ENGINE)/base.def $(ENGINE)/final.odb flow/sme_engine/patch_layers.py flow/sme_engine/patch_image.tcl flow/sme_engine/patch_image.py,\
+	$(ENGINE_PYTHON) flow/sme_engine/patch_layers.py $(ENGINE)/base.def $(ENGINE)/final.def --report $(ENGINE)/patch_layers.rpt.tmp > $(ENGINE)/patch_layers.log 2>&1 || { tail -20 $(ENGINE)/patch_layers.log; exit 1; } && \
+	PATCH_IMAGE_DATABASE=$(ENGINE)/final.odb PATCH_IMAGE_SPARES=$(ENGINE)/patch_spares.txt PATCH_IMAGE_OUTPUT=$(ENGINE)/column.png \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/sme_engine/patch_image.tcl > $(ENGINE)/patch_image.log 2>&1 || { tail -20 $(ENGINE)/patch_image.log; exit 1; } && \
+	$(ENGINE_PYTHON) flow/sme_engine/patch_image.py $(ENGINE)/column.png $(ENGINE)/patch_spares.txt $(ENGINE)/column_spares.png && \
+	tail -3 $(ENGINE)/patch_layers.rpt.tmp && mv $(ENGINE)/patch_layers.rpt.tmp $(ENGINE)/patch_layers.rpt))
 
 # GDS from the final DEF with the tile layout
 gds-engine: $(ENGINE)/final.gds
@@ -236,4 +247,16 @@ check-patch-plan-engine: $(PATCH_WORK)/patch_1_2.tcl
 	else \
 	  diff $(PATCH_WORK)/patch_1_2.tcl flow/sme_engine/patch_1_2.tcl | head -20; \
 	  echo "patch plan: FAIL, flow/sme_engine/patch_1_2.tcl differs from the script written from the resynthesized RTL"; exit 1; \
+	fi
+
+# The comparison must fail on a committed script with one connection changed
+.PHONY: check-patch-plan-engine-fault
+check-patch-plan-engine-fault: $(PATCH_WORK)/patch_1_2.tcl
+	@sed '0,/^patch_gate /s/ Y {\([^}]*\)}/ Y {\1_damaged}/' flow/sme_engine/patch_1_2.tcl > $(PATCH_WORK)/patch_1_2_damaged.tcl
+	@if cmp -s $(PATCH_WORK)/patch_1_2_damaged.tcl flow/sme_engine/patch_1_2.tcl; then \
+	  echo "patch plan fault: could not damage a copy of the script"; exit 1; fi
+	@if cmp -s $(PATCH_WORK)/patch_1_2.tcl $(PATCH_WORK)/patch_1_2_damaged.tcl; then \
+	  echo "patch plan fault: FAIL, the comparison passed a damaged script"; exit 1; \
+	else \
+	  echo "patch plan fault: PASS, the comparison fails on a script with one gate output renamed"; \
 	fi

@@ -114,6 +114,7 @@ proc patch_scan {instance before} {
   patch_pin $instance SI [$input getName]
   patch_pin $instance SE [$enable getName]
   patch_pin $before SI [$output getName]
+  lappend ::patch_scan_flops $instance
   puts "patch: $instance joins the scan chain ahead of $before"
 }
 
@@ -191,12 +192,14 @@ proc patch_hold_buffer {pin_name reach} {
 global_route -start_incremental
 
 # Round 1 makes the functional change
+set patch_scan_flops {}
 if {$patch_round == 1} {
   set patch_pclk_reference {u_apb_regs/align_err$_SDFF_PP0_}
   source [file join [file dirname [info script]] patch_1_2.tcl]
 }
 
-# Buffer each hold miss from spare buffers (or inverter pairs) within 20 um, one for each 10 ps
+# Buffer each hold miss from spare buffers, or pairs of spare inverters,
+# within 20 um, or 40 um where none is free nearer, one for each 10 ps
 # missing and three at most, while the pin keeps 40 ps of setup at SS for
 # each buffer
 foreach {name hold} $hold_misses {
@@ -212,15 +215,34 @@ foreach {name hold} $hold_misses {
   for {set index 0} {$index < $count} {incr index} {
     set found [patch_hold_buffer $name 20.0]
     if {$found eq ""} {
+      set found [patch_hold_buffer $name 40.0]
+    }
+    if {$found eq ""} {
       break
     }
     lappend buffers {*}$found
   }
   if {[llength $buffers] == 0} {
-    puts [format "patch: %s hold %.1f setup %.1f left without a buffer, no free spare buffer or inverter pair within 20 um" $name $hold $setup]
+    puts [format "patch: %s hold %.1f setup %.1f left without a buffer, no free spare buffer or inverter pair within 40 um" $name $hold $setup]
     continue
   }
   puts [format "patch: %s hold %.1f setup %.1f, spare buffers %s" $name $hold $setup $buffers]
+}
+
+# Delay each new scan hop by two spare buffers, once the pins read below
+# the target have theirs. A new flop sits on another clock leaf than the
+# chain flop ahead of it, and the first route of the patch read 7 to 13 ps
+# of hold missing at FF on five of the eight hops.
+foreach instance $patch_scan_flops {
+  set buffers {}
+  foreach reach {20.0 20.0} {
+    set found [patch_hold_buffer $instance/SI $reach]
+    if {$found eq ""} {
+      set found [patch_hold_buffer $instance/SI 40.0]
+    }
+    lappend buffers {*}$found
+  }
+  puts "patch: scan input of $instance delayed by $buffers"
 }
 
 # Route the changed nets again: every other wire stays

@@ -34,7 +34,7 @@ foreach {name slack} $misses {
       continue
     }
     lassign [$inst getLocation] bx by
-    if {[ord::dbu_to_microns [expr {abs($bx - $x) + abs($by - $y)}]] > 20.0} {
+    if {[ord::dbu_to_microns [expr {abs($bx - $x) + abs($by - $y)}]] > 40.0} {
       continue
     }
     if {$kind eq "buf"} {
@@ -46,7 +46,7 @@ foreach {name slack} $misses {
       }
     }
   }
-  set verdict [expr {$near && $room >= 40.0 ? "a spare buffer or inverter pair can take it" : ($near ? "setup too short" : "no free spare buffer or inverter pair within 20 um")}]
+  set verdict [expr {$near && $room >= 40.0 ? "a spare buffer or inverter pair can take it" : ($near ? "setup too short" : "no free spare buffer or inverter pair within 40 um")}]
   if {$near && $room >= 40.0} {
     incr fixable
   }
