@@ -12,7 +12,8 @@ team would, and V9 from the first run of the engine view check. Release 1.1
 holds their fixes, and its release run (one ``make signoff`` of commit a42ee67,
 run record *Release 1.1*) ran and passed the checks that the last column names,
 apart from the further DRC draws of V7, which ran on the working build's
-layouts, the same DEF for DEF.
+layouts, the same DEF for DEF. Rows M1 to M5 come from release 1.2, the metal
+change that adds STATUS.sat, and its working build holds their fixes.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -317,3 +318,50 @@ layouts, the same DEF for DEF.
      - Minor
      - The ECO starts with the nets on those two pins released.
      - Clean tile build, one ECO session, same final DEF
+   * - M1
+     - The ECO rounds of the engine never read the last round's extraction.
+       The second round of release 1.1 rerouted 4,549 nets for 31 hold buffers
+       and moved a scan hop in the requantizer of row 0 from 5 ps to +0.6 ps of
+       hold at FF, and no round saw it. A metal change routed on the released
+       layout can do the same to its neighbours.
+     - Minor
+     - Each round of the release 1.2 patch reads the previous route's
+       extraction and ends with a fresh extraction and a timing read against
+       its targets (5 ps of hold at FF), then repeats or stops with the figure
+       and its path. The first round buffers that scan hop from a spare.
+     - The patch stage's log
+   * - M2
+     - Every spare flop was placed on ``clk``, so a late fix that needs a
+       register among the APB registers (``pclk``) cannot use a spare as
+       placed.
+     - Minor
+     - STATUS.sat takes a spare flop whose clock pin moves in metal to a
+       ``pclk`` leaf net, listed as the frozen check's one exception with that
+       reason. The next base-layer release should put ``pclk`` spare flops in
+       the APB cluster.
+     - Frozen check, spare listing
+   * - M3
+     - The verification plan said that the align run writes STATUS.align_err
+       clear in the cycle of a set. No run did.
+     - Minor
+     - The sat run finds the report cycle by calibrated trials and writes
+       clears one cycle before, in and after it, for sat and for both flags
+       together.
+     - Bench run sat
+   * - M4
+     - Sign-off takes at most 12 bench runs, and the bench already had 12, so
+       the sat run did not fit.
+     - Note
+     - The golden cases and the requantizer test run one after the other in
+       one run.
+     - Design check (bench runs)
+   * - M5
+     - The first route of the patch left five of the eight new scan hops 7 to
+       13 ps short of hold at FF, because each new flop sits on another clock
+       leaf than the chain flop ahead of it, and the second round ran out of
+       spare buffers within 20 um of one of them.
+     - Minor
+     - The first round puts two spare buffers in each new scan hop, and a round
+       takes a spare buffer or a pair of spare inverters within 40 um where
+       none is free within 20 um.
+     - The patch stage's log

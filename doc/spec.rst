@@ -852,6 +852,87 @@ counts a spare cell. The field takes 37.5 um2, about 1% of the column's cell
 area, and every cluster lies within 1.8 um of its centre in release 1.1.
 
 
+Release 1.2 metal change
+------------------------
+
+Release 1.2 adds STATUS.sat (see Saturation flag) in metal alone. Every cell,
+fill cell, pin and clock tree cell of the engine stays where release 1.1 put it,
+and the tile is release 1.1's. The change uses spare cells of the control column
+in place of their tie nets, moves wires on M1 to M7 and their vias, and leaves
+M8, M9 and the vias above M7 as they were.
+
+The base is release 1.1's engine layout, rebuilt by ``make`` from committed
+files. Its control column is synthesized from release 1.1's RTL of the five
+units that release 1.2 changes, kept byte for byte in ``rtl/release_1_1`` with
+their sha256 sums (``flow/base/release_1_1_rtl.sh`` writes them from commit
+a42ee67). Every other file is the current one. The stage ``check-base`` compares
+the base's final DEF and the tile's final DEF with release 1.1's (sha256
+3bc458b4... and d6d10a75...) before the patch is made, and stops on a
+difference.
+
+The patch is made from the resynthesized RTL. ``flow/sme_engine/patch_cones.py``
+reads the base's netlist and the synthesized netlist of the current RTL,
+simulates both on the same random values of every register, port and tile pin,
+and proves with an SMT solver which registers are new or have a new next state.
+It then builds each such next state from nets that the base already has, each
+cut proved equal to the new design's net, and from the new design's own cells
+where no base net serves. Yosys maps that logic onto the spare kit, and
+``flow/sme_engine/patch_plan.py`` puts each cell on the nearest free spare of
+its kind. The script that these write, ``flow/sme_engine/patch_1_2.tcl``, is
+committed and readable, one line for each spare used, and ``make
+check-patch-plan-engine`` writes it again and compares.
+
+.. list-table:: Registers of the change
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Register
+     - Clock
+     - Made by
+   * - ``u_pass_tracker.pass_sat``
+     - ``clk``
+     - spare flop
+   * - ``u_pass_tracker.sat_queue[0]`` to ``[3]``
+     - ``clk``
+     - spare flops
+   * - ``u_core_config.sat_seen``
+     - ``clk``
+     - spare flop
+   * - ``u_core_config.snapshot_sat``
+     - ``clk``
+     - spare flop
+   * - ``u_apb_regs.sat``
+     - ``pclk``
+     - spare flop, its clock pin moved to a ``pclk`` leaf net
+   * - ``u_apb_regs.pslverr``
+     - ``pclk``
+     - existing flop, new next state from spare gates
+   * - ``u_apb_regs.prdata[3]``
+     - ``pclk``
+     - existing flop, new next state from spare gates
+
+Every spare flop was placed on ``clk``. STATUS.sat is a ``pclk`` register, so the
+flop that takes it has its clock pin moved in metal to the ``pclk`` leaf net of
+the APB registers beside it. That changes one sink of each clock tree, and the
+frozen check lists that flop as its one exception. The next release that changes
+base layers should give the APB cluster spare flops on ``pclk``.
+
+The eight new flops join the control column's chains of their clock in metal.
+Each takes the scan input and scan enable of a chain flop of its clock near it,
+and its QN drives that flop's scan input. The seven on ``clk`` join chains 8 and
+9, and the one on ``pclk`` joins chain 10 (see Scan).
+
+The patch stage runs in rounds. Each round reads the previous route's
+extraction (the base's for the first), makes its edits, routes the changed nets
+again and is extracted and timed in sessions of its own. The first round makes
+the functional change, delays each new scan hop by two spare buffers, and
+buffers every pin below 5 ps of hold at FF from the nearest free spare buffers.
+A further round runs while a pin below 5 ps has a free spare buffer, or a pair
+of spare inverters, within 40 um and setup to spare, three rounds at most.
+The stage's log gives each round's worst setup at SS and hold at FF and every
+pin below the target with its verdict.
+
+
 Clock tree
 ==========
 
