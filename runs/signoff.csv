@@ -3,16 +3,16 @@ sme_engine,bench_pass_cycles,64
 sme_engine,cell_area_um2,3621.47
 sme_engine,core_area_um2,149348
 sme_engine,die_area_um2,151415
-sme_engine,excepted_endpoints,208
+sme_engine,excepted_endpoints,212
 sme_engine,exceptions,18
-sme_engine,hold_slack_ns,0.000632
+sme_engine,hold_slack_ns,0.001592
 sme_engine,max_delays_ns,1
 sme_engine,period_ns,1
-sme_engine,power_mw,228.187
-sme_engine,setup_slack_ns,0.034301
-sme_engine,synth_cells,15264
-sme_engine,timed_endpoints,32355
-sme_engine,wire_length_um,161622
+sme_engine,power_mw,228.034
+sme_engine,setup_slack_ns,0.027069
+sme_engine,synth_cells,15259
+sme_engine,timed_endpoints,32387
+sme_engine,wire_length_um,165071
 sme_tile,bench_pass_cycles,64
 sme_tile,cell_area_um2,3816.2
 sme_tile,core_area_um2,6841.59
@@ -21,7 +21,7 @@ sme_tile,excepted_endpoints,0
 sme_tile,exceptions,2
 sme_tile,hold_slack_ns,0.001274
 sme_tile,period_ns,1
-sme_tile,power_mw,13.7664
+sme_tile,power_mw,13.7558
 sme_tile,setup_slack_ns,0.004301
 sme_tile,synth_cells,24374
 sme_tile,timed_endpoints,13436

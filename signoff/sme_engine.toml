@@ -106,3 +106,9 @@ scheme = "qualified"
 from = ["u_core_config.status_snapshot"]
 to = ["u_apb_regs.snapshot"]
 reason = "status held stable while the request is high; the APB registers load it after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["patch_u_core_config_snapshot_sat_qn"]
+to = ["patch_u_apb_regs_sat_qn"]
+reason = "STATUS.sat reads the core's held snapshot bit (u_core_config.snapshot_sat) in the pclk cycle after a counted capture, which the synchronized status request enables; the core holds the bit until the acknowledge has gone back low"

@@ -36,4 +36,4 @@ for round in 1 2 3; do
 done
 cp $build/$input.odb $build/7_patch.odb.tmp
 mv $build/7_patch.odb.tmp $build/7_patch.odb
-echo "patch: $input is the patched layout, setup $setup ps at SS, hold $hold ps at FF, $misses pins below the hold target"
+printf "patch: %s is the patched layout, setup %.1f ps at SS, hold %.1f ps at FF, %d pins below the hold target\n" "$input" "$setup" "$hold" "$misses"

@@ -88,10 +88,12 @@ def main():
     layers = sorted({key[0] for key in before} | {key[0] for key in after}, key=lambda name: (name[0], int(name[1:])))
     lines = [f"# Shapes by layer, {arguments.start} against {arguments.final}", ""]
     changed = []
+    gone = before - after
+    new = after - before
     for layer in layers:
-        removed = sum((before - after)[key] for key in before if key[0] == layer)
-        added = sum((after - before)[key] for key in after if key[0] == layer)
-        nets = {key[2] for key in (before - after) if key[0] == layer} | {key[2] for key in (after - before) if key[0] == layer}
+        removed = sum(count for key, count in gone.items() if key[0] == layer)
+        added = sum(count for key, count in new.items() if key[0] == layer)
+        nets = {key[2] for key in gone if key[0] == layer} | {key[2] for key in new if key[0] == layer}
         lines.append(f"{layer:4s} {'changed' if added or removed else 'same':8s} {removed:6d} statements removed, {added:6d} added, on {len(nets)} nets")
         if added or removed:
             changed.append(layer)
