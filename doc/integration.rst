@@ -12,8 +12,15 @@ tile, and the clock enters at the northeast corner, where your clock spine ends.
 
 The measured figures in these notes come from the release run of release 1.1
 (one ``make signoff`` of commit a42ee67 from a clean checkout, run record
-*Release 1.1*) unless they name release 1.0, and each names the run that made
-it. The layouts of that run are the same as the working build's, DEF for DEF.
+*Release 1.1*) unless they name release 1.0 or the release 1.2 working build,
+and each names the run that made it. The layouts of that run are the same as the
+working build's, DEF for DEF. Release 1.2 changes the engine in metal alone (the
+specification, Release 1.2 metal change), so its pins, outline, clock tree and
+cells stay as described here. Its scan chains, its spare cells and its engine
+timing figures are given from its working build (run record *Release 1.2
+working build*), whose release run has not been run yet. The engine timing
+figures quoted from release 1.1 below were not read again on release 1.2 unless
+a table says so.
 
 
 Hand-off views
@@ -530,17 +537,22 @@ on ``clk`` and chain 10 on ``pclk``, both at 100 MHz with ``scan_en`` high.
      - ``clk``
      - 6,497
      - Inverted
-   * - 8, 9
+   * - 8
      - ``clk``
      - 1,877
      - Inverted
+   * - 9
+     - ``clk``
+     - 1,884
+     - True
    * - 10
      - ``pclk``
-     - 170
-     - True
+     - 171
+     - Inverted
 
 The lengths are counted through every chain by the scan shift simulation
-(``make sim-scan``) on the placed engine of release 1.0. A full load of the
+(``make sim-scan``) on the final engine of the release 1.2 working build. Release
+1.2 added seven flops to chain 9 and one to chain 10. A full load of the
 longest chain takes 6,497 shift cycles, or 65.0 us at 100 MHz. In ``shift`` the
 scan ports have 4 ns in and out on their chain's clock, counted from the latency
 in Clock.
@@ -585,6 +597,82 @@ in no scan chain, and your pattern tool sees it as a scan flop with SE and SI
 tied low. The spares take 37.5 um2, and the floorplan check
 (``make check-targets``) counts them apart from the design's cells (release 1.1
 release run).
+
+Release 1.2 used 120 of the 288 spare gates and flip-flops (the tie cells
+aside) to add STATUS.sat, and 168 are left. The table gives the spares used and
+left in each cluster of the release 1.2 working build (the patch stage's last
+timing log). The APB cluster has no spare left. Most of the spare buffers went
+into hold delays, and only ``column_0``, ``column_4``, ``column_7``,
+``column_8``, ``requantizer_r1`` and ``result_fifo`` still have one or two, none
+of them north of ``column_8``. Every spare flip-flop that is left is still on ``clk``, and the flop that
+holds STATUS.sat now runs on the ``pclk`` leaf net of the APB registers. The
+eight flip-flops that release 1.2 used are in the scan chains, so the spare
+flip-flops that are left are the ones with SE and SI tied low.
+
+.. list-table:: Spares used and left in release 1.2, by cluster
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Cluster
+     - Used
+     - Left
+   * - ``apb_regs``
+     - 16
+     - 0
+   * - ``sequencer``
+     - 14
+     - 2
+   * - ``requantizer_r0``
+     - 13
+     - 3
+   * - ``requantizer_r1``
+     - 5
+     - 11
+   * - ``result_fifo``
+     - 0
+     - 16
+   * - ``column_12``
+     - 11
+     - 5
+   * - ``column_11``
+     - 12
+     - 4
+   * - ``column_10``
+     - 14
+     - 2
+   * - ``column_9``
+     - 13
+     - 3
+   * - ``column_8``
+     - 9
+     - 7
+   * - ``column_7``
+     - 1
+     - 15
+   * - ``column_6``
+     - 2
+     - 14
+   * - ``column_5``
+     - 2
+     - 14
+   * - ``column_4``
+     - 1
+     - 15
+   * - ``column_3``
+     - 2
+     - 14
+   * - ``column_2``
+     - 2
+     - 14
+   * - ``column_1``
+     - 2
+     - 14
+   * - ``column_0``
+     - 1
+     - 15
+   * - All
+     - 120
+     - 168
 
 
 What the timing views model

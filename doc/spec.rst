@@ -24,7 +24,11 @@ and late timing views, a check of the engine's views, the turn-around clock
 branch and spare cells in the control column. It stands on commit a42ee67, and
 its figures come from its release run, one ``make signoff`` of that commit from
 a clean checkout (run record *Release 1.1*), whose layouts are the same as the
-working build's (run record *Release 1.1 working build*).
+working build's (run record *Release 1.1 working build*). Release 1.2 adds the
+saturation flag STATUS.sat as a metal change on release 1.1's layout (see
+Saturation flag and Release 1.2 metal change). Its figures come from its working
+build (run record *Release 1.2 working build*), and its release run has not been
+run yet.
 
 
 Function and pass protocol
@@ -462,22 +466,29 @@ control column adds two ``clk`` chains and one ``pclk`` chain, which makes 11.
      - Row 1, likewise on segments 1 to 3
      - ``clk``
      - 6,497
-   * - 8, 9
-     - Control column, north and south halves
+   * - 8
+     - Control column, one half
      - ``clk``
      - 1,877
+   * - 9
+     - Control column, the other half, with the seven ``clk`` flops of
+       release 1.2
+     - ``clk``
+     - 1,884
    * - 10
-     - Control column
+     - Control column, with the ``pclk`` flop of release 1.2
      - ``pclk``
-     - 170
+     - 171
 
 A tile segment holds 405 or 406 flip-flops. The lengths above are counted on the
-placed engine by the scan shift simulation, and every flip-flop counts once.
+final engine of the release 1.2 working build by the scan shift simulation
+(``make sim-scan``), and every flip-flop counts once. Release 1.1 had 1,877 in
+each of chains 8 and 9 and 170 in chain 10.
 
 ASAP7's scan flop (SDFH) has only a QN output, so every chain inverts between
 cells. The turn-around flop is a plain flop with a QN output (DFFHQN) and
-inverts as well. A chain of odd length, such as each of chains 0 to 9, therefore
-reads back inverted. The flow's stock scan insertion does not work on ASAP7, so
+inverts as well. A chain of odd length, such as each of chains 0 to 8 and chain
+10, therefore reads back inverted, and chain 9 reads back true. The flow's stock scan insertion does not work on ASAP7, so
 the project's own script swaps in the scan flops and stitches the chains. In the
 RTL the tile's scan outputs are tied to 0 and its scan inputs are unread, and
 each control column chain passes from ``scan_in`` to ``scan_out`` with nothing
@@ -919,8 +930,8 @@ base layers should give the APB cluster spare flops on ``pclk``.
 
 The eight new flops join the control column's chains of their clock in metal.
 Each takes the scan input and scan enable of a chain flop of its clock near it,
-and its QN drives that flop's scan input. The seven on ``clk`` join chains 8 and
-9, and the one on ``pclk`` joins chain 10 (see Scan).
+and its QN drives that flop's scan input. The seven on ``clk`` join chain 9, and
+the one on ``pclk`` joins chain 10 (see Scan).
 
 The patch stage runs in rounds. Each round reads the previous route's
 extraction (the base's for the first), makes its edits, routes the changed nets

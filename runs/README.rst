@@ -306,6 +306,15 @@ corner named. A dash means that the stage reached does not give the figure.
      - 0
      - 0
      - 3,584 um2 of engine cells and 37.5 um2 of spares
+   * - Release 1.2 working build, engine
+     - engine
+     - GDS, the patch on release 1.1's base in two rounds, signed off with ``--record`` (slack from sign-off)
+     - +27.1
+     - 0
+     - +1.6 (FF)
+     - 0
+     - 0
+     - 3,584 um2 of engine cells and 37.5 um2 of spares, 120 spares used
 
 Records:
 
@@ -323,5 +332,6 @@ Records:
 - *Release 1.0* (release_1_0.rst): the scan turn-around flops, the engine's layout repeated in two environments, the release run of both levels, the cause of the turn-around branch's early clock and the worst path of each interface group.
 - *Release 1.1 working build* (release_1_1.rst): early and late views against flat timing, the engine's views against its netlists, the turn-around branch's new drivers, the spare cells, the tile ECO in one session, the tile's DRC windows and the mutant draw.
 - *Release 1.1* (release_1_1_run.rst): the release run of release 1.1, one ``make signoff`` of a42ee67 from a clean checkout, its layouts against the working build and what changed from release 1.0.
+- *Release 1.2 working build* (release_1_2_working.rst): STATUS.sat as a metal change on release 1.1's rebuilt base, the patch generated from the resynthesized RTL, its rounds, the layers it changed, the used spares and the engine's recorded sign-off.
 
 Pictures of the placed and routed tile and engine are in img/.
