@@ -202,3 +202,92 @@ The hold figure of release 1.1 was the scan hop in the requantizer of row 0,
 which now reads above 5 ps behind ``spare_column_11_buf_0``. The mutants check
 drew the same control-logic mutants as release 1.1 (mutant 109 survives for the
 reason in the verification plan, and 96, 99 and 106 were set aside this time).
+
+The project's checks on the patched engine
+------------------------------------------
+
+The project's own checks and their fault runs ran on the patched engine of the
+working build, each from its ``make`` target:
+
+.. list-table:: Own checks of the release 1.2 working build
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - Check
+     - Figure
+     - Result
+   * - ``make flat-timing``
+     - ``func`` setup +27.07 ps at SS, hold +1.59 ps at FF; ``shift`` setup
+       +692.49 ps, hold +1.59 ps
+     - PASS
+   * - ``make check-model-flat``
+     - tile views within 2.85 ps on setup, hold at most 1.02 ps optimistic,
+       10,620 pins in ``func``
+     - PASS
+   * - ``make check-engine-view``
+     - setup within 3.7 ps, hold at most 0.7 ps optimistic, 5,634 to 5,647 of
+       5,648 ports
+     - PASS
+   * - ``make check-clock``
+     - insertion 554.9 ps, skew 65.9 ps, tile latency 146.9 to 165.1 ps at SS
+     - PASS, 18 checks
+   * - ``make sim-scan``
+     - chains 8, 9 and 10 at 1,877, 1,884 and 171 flops, every chain reads back
+     - PASS
+   * - ``make check-targets``, ``make check-shares``, ``make sim-xreset``,
+       ``make sim-latency``
+     - as in release 1.1 (hold buffers 5.33% and SLVT 22.22% of the engine's
+       cells, spares apart)
+     - PASS
+   * - ``make check-patch-plan-engine``
+     - the committed patch script equals the one written again from the RTL
+     - PASS
+   * - Fault runs of each check above
+     - each check failed on its damaged input
+     - PASS
+
+The floorplan and scan target check reads the placed base (``3_place.odb``), not
+the patched engine, so its spare-cell figure is release 1.1's. The share check
+counts every cell named ``spare_*`` apart, so the 28 spare buffers that
+now delay hold paths are not in its hold-buffer share.
+
+What changed from release 1.1
+-----------------------------
+
+.. list-table:: Release 1.1 against the release 1.2 working build
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 1.1
+     - Release 1.2 working build
+   * - Registers
+     - 3,924 in the RTL
+     - 3,932: ``pass_sat``, ``sat_queue[0]`` to ``[3]``, ``sat_seen``,
+       ``snapshot_sat`` on ``clk``, ``sat`` on ``pclk``
+   * - Spares used
+     - none of 306
+     - 120 (8 flops, 84 gates of the change, 28 buffers as hold
+       delays), 168 left
+   * - Masks changed
+     -
+     - M1 to M7 and V1 to V6; M8, M9 and V7 to V9 unchanged
+   * - Engine setup at SS, ``func``
+     - +34.3 ps
+     - +27.1 ps
+   * - Engine hold at FF
+     - +0.6 ps
+     - +1.6 ps
+   * - Power on the workload at TT
+     - 228.2 mW
+     - 228.0 mW
+   * - Cell area, spares included
+     - 3,621.5 um2
+     - 3,621.5 um2 (no cell added)
+   * - Die area
+     - 151,415.3 um2
+     - 151,415.3 um2
+
+Not run in this working build: the hand-off package and the checks that read
+the sign-off reports were run afterwards on the recorded sign-offs, and the
+release run of release 1.2 has not been run.

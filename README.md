@@ -23,8 +23,8 @@ Release 1.1 stands on commit a42ee67 and stays buildable from it. In a fresh clo
 | Engine routed timing, `shift` | setup and hold met at SS and FF | setup +692.5 ps at SS, hold +1.6 ps at FF | setup +693.8 ps, hold +0.6 ps | engine sign-off |
 | Flat timing of both netlists | met in both modes at SS and FF | `func` setup +27.1 ps, hold +1.6 ps; `shift` setup +692.5 ps, hold +1.6 ps | `func` setup +33.0 ps, hold +0.6 ps | `make flat-timing` |
 | Tile view against flat timing | within 20 ps; hold at most 2 ps optimistic | setup within 2.9 ps, hold at most 1.0 ps optimistic, on 10,620 pins (`func`) | setup within 2.9 ps, hold at most 1.0 ps optimistic | `make check-model-flat` |
-| Engine view against the engine's timing | within 20 ps; hold at most 2 ps optimistic | @@VIEW | setup within 3.7 ps, hold at most 0.7 ps optimistic | `make check-engine-view` |
-| Insertion delay and block skew | at most 595 and 100 ps | @@CLOCK | 554.8 and 65.8 ps at SS | `make check-clock` |
+| Engine view against the engine's timing | within 20 ps; hold at most 2 ps optimistic | setup within 3.7 ps, hold at most 0.7 ps optimistic, on 5,634 to 5,647 of 5,648 ports | setup within 3.7 ps, hold at most 0.7 ps optimistic | `make check-engine-view` |
+| Insertion delay and block skew | at most 595 and 100 ps | 554.9 and 65.9 ps at SS, tile clock latency 146.9 to 165.1 ps | 554.8 and 65.8 ps at SS | `make check-clock` |
 | Hold buffers | under 8% of cell area | tile 3.41%, engine 5.33% (spares apart) | 3.41%, 5.33% | `make check-shares` |
 | SLVT cells | at most 28% | tile 2.30%, engine 22.22% | 2.30%, 22.22% | `make check-shares` |
 | Static IR drop | 1% in the tile, 2% at the top | tile 0.31%, engine 1.08% | 0.31%, 1.08% | sign-offs |
