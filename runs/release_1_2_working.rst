@@ -288,6 +288,8 @@ What changed from release 1.1
      - 151,415.3 um2
      - 151,415.3 um2
 
-Not run in this working build: the hand-off package and the checks that read
-the sign-off reports were run afterwards on the recorded sign-offs, and the
-release run of release 1.2 has not been run.
+The checks that read the sign-off reports ran on the two recorded sign-offs:
+the interface timing report passed at both levels (the engine's worst setup at
+SS and hold at FF equal sign-off's, +27.069 and +1.592 ps), the hand-off SDC
+check passed 36 of 36, and the hand-off package holds 46 files, each with its
+fault run failing as it must. The release run of release 1.2 has not been run.
