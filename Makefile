@@ -84,8 +84,9 @@ signoff:
 signoff-tile: build/sme_tile/final.gds
 	signoff run signoff/sme_tile.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/sme_tile
 
-# Sign-off times the engine at TT too, so it needs all three tile views
-signoff-engine: build/sme_engine/final.gds $(TILE_VIEW_FILES)
+# Sign-off times the engine at TT too, so it needs all three tile views, and
+# its equiv check reads the synthesized netlist of the current RTL
+signoff-engine: build/sme_engine/final.gds build/sme_engine/1_synth.v $(TILE_VIEW_FILES)
 	signoff run signoff/sme_engine.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/sme_engine
 
 # Checks that compare with the sign-off reports, and the hand-off package
