@@ -124,8 +124,8 @@ $(eval $(call stage,$(TILE)/final.odb,flow/sme_tile/final.tcl flow/sme_tile/rout
 	QT_QPA_PLATFORM=offscreen $(TILE_OPENROAD) -log $(TILE)/route_image.log flow/sme_tile/route_image.tcl > /dev/null && \
 	convert $(TILE)/route.png -colors 32 $(TILE)/route.png))
 
-# The final stage writes the extraction beside the database
-$(TILE)/final.spef: $(TILE)/final.odb ;
+# The final stage writes the extraction and the DEF beside the database
+$(TILE)/final.spef $(TILE)/final.def: $(TILE)/final.odb ;
 
 # GDS from the final DEF
 gds-tile: $(TILE)/final.gds
