@@ -22,9 +22,10 @@ include flow/stage.mk
 help:
 	@echo "targets: test ci synth-tile place-tile synth-engine place-engine signoff"
 
-# Tests of the model, the tile, the requantizer and the release 1.1 base checks
-.PHONY: test model-test tile-bench unit-test base-checks
-test: model-test tile-bench unit-test base-checks
+# Tests of the model, the tile, the requantizer, the release 1.1 base checks
+# and the plan of a clean release run
+.PHONY: test model-test tile-bench unit-test base-checks clean-plan
+test: model-test tile-bench unit-test base-checks clean-plan
 
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests
@@ -38,6 +39,9 @@ unit-test:
 
 base-checks:
 	sh tests/unit/run_base_checks.sh
+
+clean-plan:
+	sh tests/unit/check_clean_plan.sh --fault
 
 # Function checks of both levels, side by side
 SIGNOFF_JOBS ?= 7

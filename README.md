@@ -59,7 +59,7 @@ The test command, which CI runs:
 
     make ci
 
-It runs the model tests, the tile bench, the requantizer test and the checks of the release 1.1 base (its RTL sums and DEF comparison, each also on a damaged input), then `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile and engine flows through placement, `signoff run --early` on both placed databases, the floorplan and scan target check with its fault run, and the reset and latency simulations with their fault runs.
+It runs the model tests, the tile bench, the requantizer test, the checks of the release 1.1 base (its RTL sums and DEF comparison, each also on a damaged input) and a dry run of a clean release run (`make -n signoff` on an empty build folder must name no target without a rule, and fails on a copy that lacks the tile's final DEF rule), then `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile and engine flows through placement, `signoff run --early` on both placed databases, the floorplan and scan target check with its fault run, and the reset and latency simulations with their fault runs.
 
 `make signoff` builds both levels to GDS, the engine as release 1.1's base (`make check-base` compares its DEF with release 1.1's) and then the release 1.2 patch on it (`make patch-engine`), runs each level's release sign-off, the project's own checks with their fault runs, and then the checks that read the sign-off reports (the interface timing report and the hand-off SDC check) and the hand-off package (`make handoff`). A release run compares its main figures with `runs/signoff.csv`, so a change that moves them is recorded first with `signoff run signoff/NAME.toml --record`. Other targets: `make test`, `make place-tile`, `make gds-tile`, `make place-engine`, `make gds-engine`, `make abstract-tile`, `make sims`, `make check-shares`, `make flat-timing`, `make check-model-flat`, `make check-clock`, `make check-engine-view`, `make report-interfaces`, `make check-handoff-sdc`, `make handoff`, `make report-turn-clock`, and for the patch `make patch-plan-engine` (writes the patch script from the resynthesized RTL into `build/patch`), `make check-patch-plan-engine` (compares it with the committed `flow/sme_engine/patch_1_2.tcl`) and `make patch-report-engine` (the layers whose shapes changed and the picture of the used spares). A changed patch script is committed by copying `build/patch/patch_1_2.tcl` over it.
 
