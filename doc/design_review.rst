@@ -13,7 +13,9 @@ holds their fixes, and its release run (one ``make signoff`` of commit a42ee67,
 run record *Release 1.1*) ran and passed the checks that the last column names,
 apart from the further DRC draws of V7, which ran on the working build's
 layouts, the same DEF for DEF. Rows M1 to M5 come from release 1.2, the metal
-change that adds STATUS.sat, and its working build holds their fixes.
+change that adds STATUS.sat. Release 1.2 (commit ac77f63) holds their fixes, and
+its release run (run record *Release 1.2*) ran and passed the checks that the
+last column names.
 
 .. list-table:: Findings
    :header-rows: 1

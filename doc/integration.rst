@@ -12,13 +12,14 @@ tile, and the clock enters at the northeast corner, where your clock spine ends.
 
 The measured figures in these notes come from the release run of release 1.1
 (one ``make signoff`` of commit a42ee67 from a clean checkout, run record
-*Release 1.1*) unless they name release 1.0 or the release 1.2 working build,
-and each names the run that made it. The layouts of that run are the same as the
-working build's, DEF for DEF. Release 1.2 changes the engine in metal alone (the
-specification, Release 1.2 metal change), so its pins, outline, clock tree and
-cells stay as described here. Its scan chains, its spare cells and its engine
-timing figures are given from its working build (run record *Release 1.2
-working build*), whose release run has not been run yet. The engine timing
+*Release 1.1*) unless they name release 1.0 or release 1.2, and each names the
+run that made it. The layouts of that run are the same as the working build's,
+DEF for DEF. Release 1.2 changes the engine in metal alone (the specification,
+Release 1.2 metal change), so its pins, outline, clock tree and cells stay as
+described here. Its scan chains, its spare cells and its engine timing figures
+are given from its release run (one ``make signoff`` of commit ac77f63 from a
+clean checkout, run record *Release 1.2*), whose layouts are the same as its
+working build's (run record *Release 1.2 working build*). The engine timing
 figures quoted from release 1.1 below were not read again on release 1.2 unless
 a table says so.
 
@@ -551,7 +552,7 @@ on ``clk`` and chain 10 on ``pclk``, both at 100 MHz with ``scan_en`` high.
      - Inverted
 
 The lengths are counted through every chain by the scan shift simulation
-(``make sim-scan``) on the final engine of the release 1.2 working build. Release
+(``make sim-scan``) on the final engine of release 1.2 (its release run). Release
 1.2 added seven flops to chain 9 and one to chain 10. A full load of the
 longest chain takes 6,497 shift cycles, or 65.0 us at 100 MHz. In ``shift`` the
 scan ports have 4 ns in and out on their chain's clock, counted from the latency
@@ -600,8 +601,8 @@ release run).
 
 Release 1.2 used 120 of the 288 spare gates and flip-flops (the tie cells
 aside) to add STATUS.sat, and 168 are left. The table gives the spares used and
-left in each cluster of the release 1.2 working build (the patch stage's last
-timing log). The APB cluster has no spare left. Most of the spare buffers went
+left in each cluster of release 1.2 (the patch stage's last timing log in its
+release run). The APB cluster has no spare left. Most of the spare buffers went
 into hold delays, and only ``column_0``, ``column_4``, ``column_7``,
 ``column_8``, ``requantizer_r1`` and ``result_fifo`` still have one or two, none
 of them north of ``column_8``. Every spare flip-flop that is left is still on ``clk``, and the flop that

@@ -26,9 +26,10 @@ its figures come from its release run, one ``make signoff`` of that commit from
 a clean checkout (run record *Release 1.1*), whose layouts are the same as the
 working build's (run record *Release 1.1 working build*). Release 1.2 adds the
 saturation flag STATUS.sat as a metal change on release 1.1's layout (see
-Saturation flag and Release 1.2 metal change). Its figures come from its working
-build (run record *Release 1.2 working build*), and its release run has not been
-run yet.
+Saturation flag and Release 1.2 metal change). It stands on commit ac77f63, and
+its figures come from its release run, one ``make signoff`` of that commit from
+a clean checkout (run record *Release 1.2*), whose layouts are the same as the
+working build's (run record *Release 1.2 working build*).
 
 
 Function and pass protocol
@@ -481,8 +482,8 @@ control column adds two ``clk`` chains and one ``pclk`` chain, which makes 11.
      - 171
 
 A tile segment holds 405 or 406 flip-flops. The lengths above are counted on the
-final engine of the release 1.2 working build by the scan shift simulation
-(``make sim-scan``), and every flip-flop counts once. Release 1.1 had 1,877 in
+final engine of release 1.2 by the scan shift simulation (``make sim-scan``,
+release run of release 1.2), and every flip-flop counts once. Release 1.1 had 1,877 in
 each of chains 8 and 9 and 170 in chain 10.
 
 ASAP7's scan flop (SDFH) has only a QN output, so every chain inverts between

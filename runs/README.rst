@@ -315,6 +315,24 @@ corner named. A dash means that the stage reached does not give the figure.
      - 0
      - 0
      - 3,584 um2 of engine cells and 37.5 um2 of spares, 120 spares used
+   * - Release 1.2, tile
+     - tile
+     - GDS, release run: one ``make signoff`` of ac77f63 in a clean clone (slack from sign-off), release 1.1's layout
+     - +4.3
+     - 0
+     - +1.3 (FF)
+     - 0
+     - 0
+     - 3,816 um2, 56%
+   * - Release 1.2, engine
+     - engine
+     - GDS, release run: one ``make signoff`` of ac77f63 in a clean clone (slack from sign-off), the patch on release 1.1's base
+     - +27.1
+     - 0
+     - +1.6 (FF)
+     - 0
+     - 0
+     - 3,584 um2 of engine cells and 37.5 um2 of spares, 120 spares used
 
 Records:
 
@@ -333,5 +351,6 @@ Records:
 - *Release 1.1 working build* (release_1_1.rst): early and late views against flat timing, the engine's views against its netlists, the turn-around branch's new drivers, the spare cells, the tile ECO in one session, the tile's DRC windows and the mutant draw.
 - *Release 1.1* (release_1_1_run.rst): the release run of release 1.1, one ``make signoff`` of a42ee67 from a clean checkout, its layouts against the working build and what changed from release 1.0.
 - *Release 1.2 working build* (release_1_2_working.rst): STATUS.sat as a metal change on release 1.1's rebuilt base, the patch generated from the resynthesized RTL, its rounds, the layers it changed, the used spares and the engine's recorded sign-off.
+- *Release 1.2* (release_1_2_run.rst): the release run of release 1.2, one ``make signoff`` of ac77f63 from a clean checkout, its layouts against the working build and what changed from release 1.1.
 
 Pictures of the placed and routed tile and engine are in img/.

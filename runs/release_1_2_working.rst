@@ -8,7 +8,8 @@ built again from synthesis with release 1.1's RTL of the five changed units
 d6d10a75...). The patch was then made on that base by the patch stage, in two
 rounds, and the patched engine was signed off with ``--record``. Each figure
 below names the run that gave it. The release run of release 1.2, one ``make
-signoff`` of one commit from a clean checkout, has not been run.
+signoff`` of commit ac77f63 from a clean checkout, came later and built the
+same layouts (run record *Release 1.2*).
 
 The change
 ----------
@@ -143,7 +144,8 @@ SIGNOFF PASS with 27 checks. Only its power figure moved, from 13.77 to
 and failed ``crossings``, because the new bit from ``clk`` (the core's held
 snapshot bit) to ``pclk`` (STATUS.sat) had no ``[[crossing]]`` entry. With the
 entry added as a qualified crossing, ``--only crossings`` passed 9 of 9 items.
-The full engine sign-off has not run again since.
+The full engine sign-off ran again in the release run (run record *Release
+1.2*).
 
 .. code-block:: text
 
@@ -292,4 +294,4 @@ The checks that read the sign-off reports ran on the two recorded sign-offs:
 the interface timing report passed at both levels (the engine's worst setup at
 SS and hold at FF equal sign-off's, +27.069 and +1.592 ps), the hand-off SDC
 check passed 36 of 36, and the hand-off package holds 46 files, each with its
-fault run failing as it must. The release run of release 1.2 has not been run.
+fault run failing as it must.

@@ -2,17 +2,17 @@
 
 Juneberry-SME is a balanced-sparsity INT8 matrix-vector engine for batch-one LLM decode, built on ASAP7 for 1.0 GHz at the SS corner. Every 16-weight chunk of a row holds four nonzeros, each sent as an INT8 value with a 4-bit position. The engine (`sme_engine`) holds 16 copies of one hardened tile (`sme_tile`, seven lanes, one output row a lane) in two rows of eight, and a control column on the west with the window skid buffer, the pass sequencer, two requantizers, the output FIFO and the APB registers. It returns 112 INT8 rows every K/16 cycles.
 
-<img src="runs/img/sme_engine_column_1_2.png" alt="Control column of the release 1.2 working build, the 120 spare cells that the patch used marked in red" width="200" align="right">
+<img src="runs/img/sme_engine_column_1_2.png" alt="Control column of release 1.2, the 120 spare cells that the patch used marked in red" width="200" align="right">
 
 Release 1.2 adds STATUS.sat, a flag that software reads to see that requantization clipped a row, as a metal-only change on release 1.1's layout. The engine's base is rebuilt from committed files (release 1.1's RTL of the five changed units in `rtl/release_1_1`) and compared with release 1.1's final DEF before the patch; the patch is generated from the resynthesized RTL and connects 120 spare cells of the control column in place of their tie nets. No cell, fill cell, pin or clock tree cell moves, and M8, M9 and the vias above M7 stay as released. The tile is release 1.1's, DEF for DEF.
 
-Release 1.2 is not released yet. Its working build (run record *Release 1.2 working build*) gave SIGNOFF PASS at the tile and every engine check but one in the engine's recorded sign-off, whose missing crossing entry for the new `clk` to `pclk` bit was added and then passed on its own. The release run, one `make signoff` of one commit from a clean checkout, has not been run, so release 1.2 names no commit yet. The figures below are the working build's.
+Release 1.2 stands on commit ac77f63. In a fresh clone of that commit with an empty HOME and a bare environment, one `make signoff` (278 minutes on this machine) rebuilt release 1.1's base and found both DEFs equal to release 1.1's, made the patch, gave SIGNOFF PASS in the release sign-off of both levels with the locked limits compared (`frozen`, `equiv` and `rtl` passing at the engine), passed every check of the project and every fault run, and built the hand-off package (run record *Release 1.2*). Its layouts are the working build's, DEF for DEF (run record *Release 1.2 working build*). The figures below are the release run's.
 
-Release 1.1 stands on commit a42ee67 and stays buildable from it. In a fresh clone of that commit with an empty HOME and a bare environment, one `make signoff` (211 minutes on this machine) built both levels from synthesis to GDS, gave SIGNOFF PASS in the release sign-off of both levels with the locked limits compared, passed every check of the project and every fault run, and built the hand-off package (run record *Release 1.1*). Release 1.0 stands on commit 7106cc6. Their figures are in their run records in [runs/](runs/README.rst).
+Release 1.1, the previous release, stands on commit a42ee67 and stays buildable from it. In a fresh clone of that commit with an empty HOME and a bare environment, one `make signoff` (211 minutes on this machine) built both levels from synthesis to GDS, gave SIGNOFF PASS in the release sign-off of both levels with the locked limits compared, passed every check of the project and every fault run, and built the hand-off package (run record *Release 1.1*). Release 1.0 stands on commit 7106cc6. Their figures are in their run records in [runs/](runs/README.rst).
 
 ## Targets and results
 
-| Target | Limit | Release 1.2 working build | Release 1.1 | Check |
+| Target | Limit | Release 1.2 | Release 1.1 | Check |
 |---|---|---|---|---|
 | Sustained pass interval at K = 1,024 | at most 64 cycles | 64 cycles (`FIGURE pass_cycles 64`) | 64 cycles | testbench run `workload`, both sign-offs |
 | STATUS.sat | set by a saturated row, W1C, reported with its pass | bench run `sat` passes; 10 of 12 runs fail on release 1.1's RTL | not in release 1.1 | engine sign-off bench |
@@ -42,11 +42,11 @@ Closed in release 1.0: the specification and reference model, the RTL at full si
 
 Closed in release 1.1: early and late views of both levels in both modes, the engine's views checked against its netlists, the `scan_en` tree measured, the turn-around branch driven by tap buffers, 306 spare cells, a tile ECO that routes in one session, further DRC draws, and the engine's mutant verdict explained.
 
-Done in the release 1.2 working build: STATUS.sat in the specification, interface, model, RTL and testbench; the base rebuilt from committed files and compared with release 1.1's DEF; a patch generated from the resynthesized RTL (`flow/sme_engine/patch_1_2.tcl`, checked by `make check-patch-plan-engine`) and proved by sign-off's `equiv` and `rtl`; patch rounds that each read the previous route's extraction and end on a fresh one; the scan hop in the requantizer of row 0 buffered from a spare; the new flops in the scan chains; `[frozen]` against the base.
+Closed in release 1.2: STATUS.sat in the specification, interface, model, RTL and testbench; the base rebuilt from committed files and compared with release 1.1's DEF; a patch generated from the resynthesized RTL (`flow/sme_engine/patch_1_2.tcl`, checked by `make check-patch-plan-engine`) and proved by sign-off's `equiv` and `rtl`; patch rounds that each read the previous route's extraction and end on a fresh one; the scan hop in the requantizer of row 0 buffered from a spare; the new flops in the scan chains; `[frozen]` against the base.
 
 Open and known weaknesses:
 
-- The release run of release 1.2 has not been run, so no commit is named as release 1.2 and its figures are the working build's. The engine's recorded sign-off of the working build failed `crossings` once, for the new bit from `clk` to `pclk` that had no entry; with the entry added the check passed on its own (`--only crossings`), and the full engine sign-off has not run again since.
+- A first release run of release 1.2 (commit ffd600d) was stopped 54 minutes in, because make had no rule for the tile's final DEF that the base check reads; the working build already held the file. Commit ac77f63 adds the rule, and `make test` now checks the plan of a clean `make signoff`. The release run of ac77f63 is release 1.2.
 - The new saturation path sets the engine's worst setup at SS (+27.1 ps, against +35.9 ps on the base in the same reading). The patch planner took the nearest free gate cluster by cluster, so the path runs through four clusters between y = 118 and 190 um.
 - One pin stays below the 5 ps hold target at FF: the `pclk` scan hop from the new STATUS.sat flop to `pass_count[1]` (+1.6 ps), with no free spare within 40 um. Most spare buffers north of `column_8` went into hold delays.
 - The flop that holds STATUS.sat had its clock pin moved from `clk` to the `pclk` leaf net in metal, the frozen check's one exception. The spare field has no `pclk` flop for a later fix in the APB registers.
