@@ -85,3 +85,13 @@ max = 64
 [[goal]]
 figure = "die_area_um2"
 max = 151420
+
+# power on the sustained workload of the engine bench, at the typical corner:
+# at least 10% below release 1.2's 228.0 mW
+[power]
+mode = "func"
+workload = "test=workload"
+
+[[goal]]
+figure = "power_mw"
+max = 205.0
