@@ -34,9 +34,10 @@ if {$mode eq "shift"} {
 }
 
 # Leave the clock port's driver out of the view, and propagate the clock
-# once the tree builder has placed its clkbuf cells
+# once the tree has its buffers (the trial tree's clkbuf cells or the leaf
+# buffers of the clock tree stage)
 set ::timing_view 1
-if {[llength [get_cells -quiet clkbuf_*]] > 0} {
+if {[llength [get_cells -quiet {clkbuf_* clk_leaf_buffer_*}]] > 0} {
   set ::clock_tree_built 1
 }
 

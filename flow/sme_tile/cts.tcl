@@ -20,12 +20,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Build the clock from SLVT buffers. The stock tree of LVT buffers put the
-# registers 191 to 231 ps after the clock pin at the slow corner, against
-# the limit of 200 ps.
-set clock_buffers {BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-unset_dont_use $clock_buffers
-
 # Sort the clock pin loads into clock gates and ungated registers
 set clock_net [get_nets clk]
 set gate_pins {}
@@ -114,6 +108,39 @@ proc cluster_pins {pins size} {
   return $clusters
 }
 
+# Split pins into groups of at most size pins, each a compact patch of the
+# core, by halving the pins along the longer side of their box. Groups of
+# equal size give the leaf buffers equal loads.
+proc split_pins {pins size} {
+  set count [expr {int(ceil([llength $pins] / double($size)))}]
+  set points {}
+  foreach pin $pins {
+    lappend points [list {*}[pins_centre [list $pin]] $pin]
+  }
+  return [split_points $points $count]
+}
+
+proc split_points {points count} {
+  if {$count <= 1} {
+    return [list [lmap point $points {lindex $point 2}]]
+  }
+
+  # Cut across the longer side
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -real -index $axis $points]
+
+  # Give each half its share of the groups
+  set first_count [expr {$count / 2}]
+  set cut [expr {round([llength $points] * double($first_count) / $count)}]
+  return [concat \
+    [split_points [lrange $sorted 0 [expr {$cut - 1}]] $first_count] \
+    [split_points [lrange $sorted $cut end] [expr {$count - $first_count}]]]
+}
+
 # Mean clock latency of the registers of each branch at one corner
 proc branch_latencies {branch_registers corner} {
   set latency {}
@@ -135,30 +162,40 @@ proc branch_latencies {branch_registers corner} {
   return $means
 }
 
-# Add one buffer at the root of each branch that lies more than tolerance
-# (ps) before the latest branch, and repeat while any branch is early
-proc balance_clock_branches {branch_registers corner buffer_cell tolerance} {
+# Put a small buffer beside each leaf buffer whose registers lie more than
+# tolerance (ps) before the latest leaf, ahead of its input, one more on
+# each pass. A pad drives one short net, so it adds about 8 ps at SS and
+# toggles only with its gate. Leaves below a gate that drives one leaf
+# buffer come about 40 ps before those below a gate that drives six across
+# the lane.
+proc pad_clock_leaves {leaf_registers corner buffer_cell tolerance} {
   set added 0
-  for {set pass 1} {$pass <= 6} {incr pass} {
-    set means [branch_latencies $branch_registers $corner]
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set means [branch_latencies $leaf_registers $corner]
+  set target [tcl::mathfunc::max {*}[dict values $means]]
+  for {set pass 1} {$pass <= 8} {incr pass} {
     set early {}
     dict for {net mean} $means {
-      if {$mean < $latest - $tolerance} {
+      if {$mean < $target - $tolerance} {
         lappend early $net
       }
     }
-    puts [format "clock: balance pass %d, latest branch %.1f ps, %d branches early" $pass $latest [llength $early]]
+    puts [format "clock: pad pass %d, latest leaf %.1f ps, %d leaves early" $pass $target [llength $early]]
     if {[llength $early] == 0} {
       break
     }
     foreach net $early {
-      insert_buffer -net $net -buffer_cell $buffer_cell -buffer_name clk_balance_buffer_$added
+      set leaf [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
+      set input [get_pins -of_objects $leaf -filter "direction == input"]
+      set box [[sta::sta_to_db_inst $leaf] getBBox]
+      insert_buffer -load_pins $input -buffer_cell $buffer_cell \
+        -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+        -buffer_name clk_pad_buffer_$added -net_name clk_pad_$added
       incr added
     }
     estimate_parasitics -placement
+    set means [branch_latencies $leaf_registers $corner]
   }
-  puts "clock: $added balance buffers"
+  puts "clock: $added pad buffers"
 }
 
 # Split the core at the clock pin and across its middle
@@ -215,38 +252,38 @@ foreach pin $gate_pins {
   lappend branch_nets [get_full_name [get_nets -of_objects [get_pins -of_objects [$pin instance] -filter "direction == output"]]]
 }
 
-# Note the registers of each branch for balancing
-set branch_registers {}
-foreach net $branch_nets {
-  set names {}
-  foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
-    lappend names [get_full_name [$pin instance]]
-  }
-  dict set branch_registers $net $names
-}
 detailed_placement
 
-# Build a tree below each branch. Listed nets keep the trunk above them.
-# The tree builder splits the list at spaces and looks each net up by its
-# database name, so the names are joined without list quoting.
-set branch_db_nets {}
+# Drive the registers of each branch from leaf buffers at the centres of
+# groups of about leaf_size registers. The tree builder's H-tree put one
+# BUFx16f on every eight registers, and those buffers drew a third of the
+# tile's power on the workload. The tree stays SLVT, since a tree of LVT
+# buffers put the registers 191 to 231 ps after the clock pin at the slow
+# corner, against the limit of 200 ps.
+set leaf_size 24
+set leaf_buffer BUFx4f_ASAP7_75t_SL
+set leaf_count 0
+set leaf_registers {}
 foreach net $branch_nets {
-  lappend branch_db_nets [[sta::sta_to_db_net [get_nets $net]] getName]
+  set sinks [get_pins -of_objects [get_nets $net] -filter "direction == input"]
+  foreach group [split_pins $sinks $leaf_size] {
+    set leaf [insert_buffer -load_pins $group -buffer_cell $leaf_buffer \
+      -location [pins_centre $group] \
+      -buffer_name clk_leaf_buffer_$leaf_count -net_name clk_leaf_$leaf_count]
+    set leaf_net [get_full_name [get_nets -of_objects [get_pins -of_objects $leaf -filter "direction == output"]]]
+    dict set leaf_registers $leaf_net [lmap pin $group {get_full_name [$pin instance]}]
+    incr leaf_count
+  }
 }
-estimate_parasitics -placement
-clock_tree_synthesis -clk_nets [join $branch_db_nets] \
-  -root_buf BUFx16f_ASAP7_75t_SL -buf_list $clock_buffers \
-  -sink_clustering_enable
+puts "clock: $leaf_count leaf buffers below [llength $branch_nets] branches"
 detailed_placement
 
 # Read the constraints again with the tree built
 read_constraints_with_tree
 report_register_latency clk
 
-# Pad early branches. The tree builder balances no branch against
-# another when the nets are listed.
-balance_clock_branches $branch_registers SS BUFx12f_ASAP7_75t_SL 12
-set_dont_use $clock_buffers
+# Pad early leaves
+pad_clock_leaves $leaf_registers SS BUFx2_ASAP7_75t_SL 6
 detailed_placement
 estimate_parasitics -placement
 report_register_latency clk
