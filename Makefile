@@ -16,6 +16,7 @@ include flow/stage.mk
 -include flow/flat.mk
 -include flow/interfaces.mk
 -include flow/handoff.mk
+-include flow/pins.mk
 -include flow/engine_view.mk
 
 .PHONY: help

@@ -63,6 +63,8 @@ It runs the model tests, the tile bench, the requantizer test, the checks of the
 
 `make signoff` builds both levels to GDS, the engine as release 1.1's base (`make check-base` compares its DEF with release 1.1's) and then the release 1.2 patch on it (`make patch-engine`), runs each level's release sign-off, the project's own checks with their fault runs, and then the checks that read the sign-off reports (the interface timing report and the hand-off SDC check) and the hand-off package (`make handoff`). A release run compares its main figures with `runs/signoff.csv`, so a change that moves them is recorded first with `signoff run signoff/NAME.toml --record`. Other targets: `make test`, `make place-tile`, `make gds-tile`, `make place-engine`, `make gds-engine`, `make abstract-tile`, `make sims`, `make check-shares`, `make flat-timing`, `make check-model-flat`, `make check-clock`, `make check-engine-view`, `make report-interfaces`, `make check-handoff-sdc`, `make handoff`, `make report-turn-clock`, and for the patch `make patch-plan-engine` (writes the patch script from the resynthesized RTL into `build/patch`), `make check-patch-plan-engine` (compares it with the committed `flow/sme_engine/patch_1_2.tcl`) and `make patch-report-engine` (the layers whose shapes changed and the picture of the used spares). A changed patch script is committed by copying `build/patch/patch_1_2.tcl` over it.
 
+`make check-pins` holds both abstracts (`build/sme_tile/sme_tile.lef` and `build/sme_engine/sme_engine.lef`) to release 1.2's outline and pins. It writes a pin table of each abstract with `flow/handoff/pin_table.tcl` and compares it with the committed table of release 1.2's abstract (`flow/handoff/pins_release_1_2_sme_tile.txt` and `flow/handoff/pins_release_1_2_sme_engine.txt`): the size, and each pin's direction, use, layers and rectangles, with the supply pins on a line of their own. It never rebuilds an abstract, so you build them first (`make abstract-tile` and `make abstract-engine`). `make check-pins-fault` shows it failing on a copy of each abstract with a pin moved by one track, a pin on another layer and a pin removed, and on an unreadable line and a missing file. `make pins-release-1-2 RELEASE_1_2=FOLDER` writes the two tables again from release 1.2's abstracts in FOLDER.
+
 Build outputs go to `build/`, which you can make a link to a cache folder. A stage reruns only when the content of its inputs changes. Stages run with four threads unless `THREADS` is given, and a different thread count reruns them. A stage repeats exactly at the same thread count.
 
 ## Tools
