@@ -23,10 +23,10 @@ include flow/stage.mk
 help:
 	@echo "targets: test ci synth-tile place-tile synth-engine place-engine signoff"
 
-# Tests of the model, the tile, the requantizer, the release 1.1 base checks
-# and the plan of a clean release run
-.PHONY: test model-test tile-bench unit-test base-checks clean-plan
-test: model-test tile-bench unit-test base-checks clean-plan
+# Tests of the model, the tile, the requantizer and the plan of a clean
+# release run
+.PHONY: test model-test tile-bench unit-test clean-plan
+test: model-test tile-bench unit-test clean-plan
 
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests
@@ -37,9 +37,6 @@ tile-bench:
 
 unit-test:
 	bash tests/unit/run_requant.sh
-
-base-checks:
-	sh tests/unit/run_base_checks.sh
 
 clean-plan:
 	sh tests/unit/check_clean_plan.sh --fault
@@ -105,4 +102,4 @@ after-signoff:
 own-checks: build/sme_tile/final.odb build/sme_engine/final.odb
 	$(MAKE) -j1 -k check-targets check-shares sims check-targets-fault check-shares-fault sims-fault \
 	  flat-timing check-model-flat check-clock check-flat-timing-fault check-model-flat-fault check-clock-fault \
-	  check-engine-view check-engine-view-fault check-patch-plan-engine check-patch-plan-engine-fault patch-report-engine
+	  check-engine-view check-engine-view-fault

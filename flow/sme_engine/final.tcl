@@ -1,17 +1,14 @@
-# sme_engine final database, DEF and extracted timing, of the base layout
-# (base.*, from the second ECO round) or of the patched layout (final.*)
+# sme_engine final database, DEF and extracted timing
 
 source [file join [file dirname [info script]] timing.tcl]
 
-set final_input $::env(ENGINE_FINAL_INPUT)
-set final_name $::env(ENGINE_FINAL_NAME)
-read_engine_corners $engine_build/$final_input.odb
+read_engine_corners $engine_build/6_eco2.odb
 set block [ord::get_db_block]
 
 # Write the database and DEF first, because extraction drops the patches
 # that the detailed router added
-write_def $engine_build/$final_name.def
-write_db_atomic $engine_build/$final_name.odb
+write_def $engine_build/final.def
+write_db_atomic $engine_build/final.odb
 
 # Extract once and annotate each corner from the same file
 # The extractor names inner nodes of the padded tap nets like pins, which
@@ -19,9 +16,9 @@ write_db_atomic $engine_build/$final_name.odb
 # that matches nothing.
 suppress_message STA 1652
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $engine_build/$final_name.spef
+write_spef $engine_build/final.spef
 foreach corner {SS FF} {
-  read_spef -corner $corner $engine_build/$final_name.spef
+  read_spef -corner $corner $engine_build/final.spef
 }
 read_engine_constraints
 

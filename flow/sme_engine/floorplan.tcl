@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] views.tcl]
 read_platform_lefs
 read_lef $tile_views/sme_tile.lef
 read_engine_libraries
-read_verilog $engine_build/1_synth_base.v
+read_verilog $engine_build/1_synth.v
 link_design sme_engine
 read_sdc $::env(PROJECT_ROOT)/constraints/sme_engine_func.sdc
 

@@ -6,7 +6,7 @@
 # it while a build folder that already holds the file hides the gap.
 #   check_clean_plan.sh          check the project
 #   check_clean_plan.sh --fault  also check that a copy without the rule for
-#                                the tile's final DEF fails
+#                                the engine's final extraction fails
 # Exit 0 only when every run gives the expected result.
 
 set -u
@@ -55,22 +55,23 @@ else
 fi
 
 if [ "${1:-}" = "--fault" ]; then
-  # Without the rule for the tile's final DEF the base check has no way to it
+  # Without the rule for the engine's final extraction the flat timing and
+  # the hand-off views have no way to it
   copy_project "$work/fault" || status=1
-  sed -i 's|^\$(TILE)/final.spef \$(TILE)/final.def: \$(TILE)/final.odb ;|$(TILE)/final.spef: $(TILE)/final.odb ;|' "$work/fault/flow/sme_tile.mk"
-  if cmp -s "$work/fault/flow/sme_tile.mk" "$root/flow/sme_tile.mk"; then
+  sed -i 's|^\$(ENGINE)/final.spef \$(ENGINE)/final.def: \$(ENGINE)/final.odb ;|$(ENGINE)/final.def: $(ENGINE)/final.odb ;|' "$work/fault/flow/sme_engine.mk"
+  if cmp -s "$work/fault/flow/sme_engine.mk" "$root/flow/sme_engine.mk"; then
     echo "clean plan fault: could not remove the rule from the copy"
     status=1
   elif plan "$work/fault" "$work/fault.log" > "$work/fault.out"; then
     cat "$work/fault.out"
-    echo "clean plan fault: FAIL, the plan passed without the rule for the tile's final DEF"
+    echo "clean plan fault: FAIL, the plan passed without the rule for the engine's final extraction"
     status=1
-  elif grep -q "build/sme_tile/final.def" "$work/fault.out"; then
+  elif grep -q "build/sme_engine/final.spef" "$work/fault.out"; then
     cat "$work/fault.out"
-    echo "clean plan fault: PASS, the plan failed on the missing rule for build/sme_tile/final.def"
+    echo "clean plan fault: PASS, the plan failed on the missing rule for build/sme_engine/final.spef"
   else
     cat "$work/fault.out"
-    echo "clean plan fault: FAIL, the plan failed but did not name build/sme_tile/final.def"
+    echo "clean plan fault: FAIL, the plan failed but did not name build/sme_engine/final.spef"
     status=1
   fi
 fi
