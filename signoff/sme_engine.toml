@@ -14,18 +14,10 @@ synth = "build/sme_engine/1_synth.v"
 odb = "build/sme_engine/$stage.odb"
 gds = "build/sme_engine/final.gds"
 
-# Release 1.2 is a metal-only change of release 1.1's layout (base.odb):
-# spare cells take the new logic in place of their tie nets, and every
-# cell, fill cell, pin and clock tree cell stays where release 1.1 put it.
-# The change is routed on M2 to M7, so M8 and M9 and the vias above M7 stay.
-# STATUS.sat is a pclk register and every spare flop was placed on clk, so
-# the flop that takes it has its clock pin moved to a pclk leaf net in metal.
-[frozen]
-start = "build/sme_engine/base.odb"
-keep = ["base_layers", "pins", "outline", "ports", "clock_tree"]
-layers = ["M8", "M9", "V7", "V8", "V9"]
-except = ["spare_sequencer_flop_0"]
-reason = "spare_sequencer_flop_0 holds STATUS.sat, a pclk register, so its clock pin moves from a clk leaf net to the pclk leaf net of the APB registers beside it"
+# No [frozen] table: release 1.3 changes the base layers of both levels,
+# so the layout is built from synthesis and no longer compared with a
+# frozen start. equiv and rtl still prove the final netlist against the
+# synthesized netlist and the RTL.
 
 # modes
 [[mode]]
@@ -109,6 +101,6 @@ reason = "status held stable while the request is high; the APB registers load i
 
 [[crossing]]
 scheme = "qualified"
-from = ["patch_u_core_config_snapshot_sat_qn"]
-to = ["patch_u_apb_regs_sat_qn"]
-reason = "STATUS.sat reads the core's held snapshot bit (u_core_config.snapshot_sat) in the pclk cycle after a counted capture, which the synchronized status request enables; the core holds the bit until the acknowledge has gone back low"
+from = ["u_core_config.snapshot_sat"]
+to = ["u_apb_regs.sat"]
+reason = "STATUS.sat loads the core's held snapshot bit in the pclk cycle after a counted capture, which the synchronized status request enables; the core holds the bit until the acknowledge has gone back low"
