@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] timing.tcl]
 source [file join [file dirname [info script]] boxes.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 read_engine_corners $engine_build/3_place.odb
 read_sdc $::env(PROJECT_ROOT)/constraints/sme_engine_func.sdc
@@ -417,6 +418,21 @@ global_connect
 join_control_fence
 detailed_placement
 check_placement -verbose
+
+# Check that each spare flop hangs on its own clock's tree
+# The pclk spares sit on the pclk port net from placement, so the pclk tree
+# takes them as sinks beside the APB registers.
+check_spares $block "clock tree"
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(.+)_flop_\d+$} [$inst getName] -> cluster] && [spare_clock $cluster] ne "clk"} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      error "clock: [$inst getName] has no tree buffer on its clock pin"
+    }
+    set driver [[$net getFirstOutput] getInst]
+    puts "clock: [$inst getName] on [spare_clock $cluster] net [$net getName], driven by [$driver getName] ([[$driver getMaster] getName])"
+  }
+}
 
 # reports
 estimate_parasitics -placement
