@@ -98,8 +98,9 @@ after-signoff:
 
 # Run the checks one after another, also under make -j: flat-timing,
 # check-model-flat and check-engine-view each start a sub-make on their
-# sessions, which run side by side inside it
+# sessions, which run side by side inside it. The target check reads the
+# final databases here and the placed ones in CI.
 own-checks: build/sme_tile/final.odb build/sme_engine/final.odb
-	$(MAKE) -j1 -k check-targets check-shares sims check-targets-fault check-shares-fault sims-fault \
+	$(MAKE) -j1 -k TARGETS_STAGE=final check-targets check-shares sims check-targets-fault check-shares-fault sims-fault \
 	  flat-timing check-model-flat check-clock check-flat-timing-fault check-model-flat-fault check-clock-fault \
 	  check-engine-view check-engine-view-fault

@@ -6,15 +6,19 @@ TARGETS_FAULT := build/targets_fault
 TARGETS_OPENROAD = PROJECT_ROOT=$(CURDIR) TILE_VIEWS=$(CURDIR)/$(or $(TILE_VIEWS),build/sme_tile) openroad -no_init -threads $(TARGETS_THREADS) -exit
 TARGETS_NOISE := ^(OpenROAD |Features |This program|Components |\[INFO )
 
+# Stage whose databases the check reads: CI has only the placed ones, and
+# make signoff gives TARGETS_STAGE=final
+TARGETS_STAGE ?= 3_place
+
 .PHONY: check-targets check-targets-fault
 
-# Check both placed databases and fail when either misses a target
+# Check the databases of both levels and fail when either misses a target
 # The databases are no prerequisites, because a stage rule would rebuild them when the thread count differs from the build's.
 check-targets:
 	@mkdir -p $(TARGETS_LOGS)
 	@status=0; \
 	for level in tile engine; do \
-	  TARGETS_LEVEL=$$level TARGETS_DATABASE=build/sme_$$level/3_place.odb \
+	  TARGETS_LEVEL=$$level TARGETS_DATABASE=build/sme_$$level/$(TARGETS_STAGE).odb \
 	    $(TARGETS_OPENROAD) flow/common/targets.tcl > $(TARGETS_LOGS)/$$level.log 2>&1 || status=1; \
 	  grep -Ev '$(TARGETS_NOISE)' $(TARGETS_LOGS)/$$level.log; \
 	done; \
@@ -25,8 +29,8 @@ check-targets:
 define targets_fault
 	@mkdir -p $(TARGETS_FAULT)
 	@rm -f $(TARGETS_FAULT)/$(1).odb $(TARGETS_FAULT)/$(1).odb.faults
-	@echo "targets fault: damaging a copy of build/sme_$(1)/3_place.odb"
-	@TARGETS_DATABASE=build/sme_$(1)/3_place.odb TARGETS_DAMAGED=$(TARGETS_FAULT)/$(1).odb \
+	@echo "targets fault: damaging a copy of build/sme_$(1)/$(TARGETS_STAGE).odb"
+	@TARGETS_DATABASE=build/sme_$(1)/$(TARGETS_STAGE).odb TARGETS_DAMAGED=$(TARGETS_FAULT)/$(1).odb \
 	  $(TARGETS_OPENROAD) tests/cases/targets_fault_$(1).tcl > $(TARGETS_FAULT)/$(1)_damage.log 2>&1 \
 	  || { tail -5 $(TARGETS_FAULT)/$(1)_damage.log; echo "targets fault: could not damage the $(1) database"; exit 1; }
 	@grep '^fault:' $(TARGETS_FAULT)/$(1)_damage.log
@@ -53,8 +57,9 @@ check-shares:
 	SHARES_LEVEL=sme_engine openroad -no_init -exit flow/common/shares.tcl
 
 # Swap a third of the tile's cells to SLVT in a copy, and add ECO hold
-# buffers to 10% of the engine's cell area in another, and expect the check
-# to fail on each
+# buffers to 10% of the engine's cell area in another, with spare buffers
+# put to use on hold paths, and expect the check to fail on each and to
+# count the used spares as hold buffers
 check-shares-fault:
 	mkdir -p build/shares_fault
 	SHARES_SOURCE=build/sme_tile/final.odb SHARES_DATABASE=build/shares_fault/sme_tile.odb openroad -no_init -exit tests/cases/shares_fault.tcl
@@ -71,4 +76,12 @@ check-shares-fault:
 	grep -q '^FAIL sme_engine hold buffers' build/shares_fault/sme_engine.log \
 	  || { cat build/shares_fault/sme_engine.log; echo "shares fault: the check does not fail on the hold buffers"; exit 1; }
 	grep '^FAIL' build/shares_fault/sme_engine.log
-	@echo "shares fault: the engine check failed on its hold buffers as expected"
+	SHARES_LEVEL=sme_engine openroad -no_init -exit flow/common/shares.tcl > build/shares_fault/sme_engine_good.log 2>&1 || true
+	@good=$$(sed -n 's/^sme_engine used spare cells: \([0-9]*\) counted as hold buffers.*/\1/p' build/shares_fault/sme_engine_good.log); \
+	damaged=$$(sed -n 's/^sme_engine used spare cells: \([0-9]*\) counted as hold buffers.*/\1/p' build/shares_fault/sme_engine.log); \
+	added=$$(cat build/shares_fault/sme_engine.odb.spares); \
+	if [ -z "$$good" ] || [ -z "$$damaged" ] || [ "$$damaged" -ne $$((good + added)) ]; then \
+	  echo "shares fault: the check counts $${damaged:-no} used spares as hold buffers, not $$good + $$added"; exit 1; \
+	fi; \
+	echo "shares fault: the check counts $$damaged used spares as hold buffers, $$added more than in the undamaged database"
+	@echo "shares fault: the engine check failed on its hold buffers as expected and counts the used spare buffers with them"

@@ -217,11 +217,14 @@ if {$level eq "tile"} {
       "die [um [$die dx]] x [um [$die dy]] um, core [um [$core dx]] x [um [$core dy]] um at [um [$core xMin]] um (outline.tcl: die [format %.3f $die_width] x [format %.3f $die_height], core [format %.3f $core_width] x [format %.3f $core_height] at [format %.3f $core_margin])"
   }
 
-  # Utilization
+  # Utilization, leaving out the fill and decap cells of a routed database
   check "utilization" {
     set cell_area 0.0
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
+      if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+        continue
+      }
       set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
     }
     set core [$block getCoreArea]
@@ -577,6 +580,11 @@ if {$level eq "engine"} {
     }
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+    # Leave out the fill and decap cells of a routed database
+    if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+      continue
+    }
 
     # Count the spare cells apart from the design's own
     if {[string match spare_* [$inst getName]]} {
