@@ -2,7 +2,8 @@
 
 # Put a chain of BUFx2 cells named as ECO hold buffers behind each ECO hold
 # buffer, with as many in each chain as makes the added cells alone 10% of
-# the cell area, so that a check that counts them fails
+# the cell area, so that a check that counts them fails, and put spare
+# buffers to use on hold paths
 read_db $::env(SHARES_SOURCE)
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -51,4 +52,38 @@ foreach source $originals {
   }
 }
 puts "fault: added $added hold buffers"
+
+# Put free spare buffers in front of the first ECO hold buffers, as a metal
+# fix delays a short path, so that the check must count them as hold buffers
+set spares {}
+foreach inst [$block getInsts] {
+  if {[string match spare_*_buf_* [$inst getName]] && [[$inst findITerm Y] getNet] eq "NULL"} {
+    lappend spares $inst
+  }
+}
+set used 0
+foreach spare [lrange $spares 0 3] source [lrange $originals 0 3] {
+  if {$spare eq "" || $source eq ""} {
+    break
+  }
+  set input [$source findITerm A]
+  set net [$input getNet]
+  set tie [[$spare findITerm A] getNet]
+  $spare setDoNotTouch 0
+  $tie setDoNotTouch 0
+  [$spare findITerm A] disconnect
+  [$spare findITerm A] connect $net
+  set delayed [odb::dbNet_create $block [$spare getName]_fault_net]
+  [$spare findITerm Y] connect $delayed
+  $input disconnect
+  $input connect $delayed
+  incr used
+}
+if {$used == 0} {
+  error "fault: the engine has no free spare buffer"
+}
+puts "fault: $used spare buffers delay ECO hold buffers"
+set out [open $::env(SHARES_DATABASE).spares w]
+puts $out $used
+close $out
 write_db $::env(SHARES_DATABASE)
