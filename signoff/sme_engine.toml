@@ -95,7 +95,7 @@ reason = "configuration held stable while the request is high; the core loads it
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core_config.status_snapshot"]
+from = ["u_core_config.snapshot"]
 to = ["u_apb_regs.snapshot"]
 reason = "status held stable while the request is high; the APB registers load it after the synchronized request"
 
