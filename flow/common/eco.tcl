@@ -148,3 +148,52 @@ proc eco_release_pins {block} {
   }
   return $released
 }
+
+# Trade hold for setup on the delay chains of the input ports. Walk the
+# chain of RVT delay buffers behind each input port, and while the chain's
+# setup at SS is below the setup target and its hold at FF keeps the hold
+# floor plus the cost of one swap, swap the chain's last RVT buffer for the
+# faster cell of the same footprint. The cells keep their places and pins.
+# Returns the swapped cell names.
+proc eco_trade_port_hold {slow_cell fast_cell setup_target hold_floor hold_cost} {
+  set swapped {}
+  set fast_master [[ord::get_db] findMaster $fast_cell]
+  foreach port [get_ports -filter "direction == input"] {
+    # Collect the chain from the port
+    set chain {}
+    set net [get_nets -quiet -of_objects $port]
+    while {$net ne ""} {
+      set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+      if {[llength $loads] != 1} {
+        break
+      }
+      set cell [lindex [get_cells -of_objects $loads] 0]
+      if {[get_property $cell ref_name] ne $slow_cell} {
+        break
+      }
+      lappend chain $cell
+      set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    }
+    if {[llength $chain] == 0} {
+      continue
+    }
+
+    # Swap from the chain's end while setup is short and hold allows it
+    set output [get_pins -of_objects [lindex $chain end] -filter "direction == output"]
+    foreach cell [lreverse $chain] {
+      set setup [get_property $output slack_max]
+      set hold [get_property $output slack_min]
+      if {$setup >= $setup_target} {
+        break
+      }
+      if {$hold < $hold_floor + $hold_cost} {
+        puts [format "eco: %s setup %.1f hold %.1f left as it is" [get_full_name $port] $setup $hold]
+        break
+      }
+      [sta::sta_to_db_inst $cell] swapMaster $fast_master
+      lappend swapped [get_full_name $cell]
+      puts [format "eco: %s setup %.1f hold %.1f, %s swapped to %s" [get_full_name $port] $setup $hold [get_full_name $cell] $fast_cell]
+    }
+  }
+  return $swapped
+}

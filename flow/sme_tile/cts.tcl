@@ -162,6 +162,15 @@ proc branch_latencies {branch_registers corner} {
   return $means
 }
 
+# Estimate the wires from a global route. Placement estimates read the
+# nets of gates that reach six leaf buffers across a lane about 25 ps slower
+# than the extraction of the routed tile, so leaves padded to them came out
+# 30 ps apart after routing.
+proc estimate_routed_parasitics {} {
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+}
+
 # Put a small buffer beside each leaf buffer whose registers lie more than
 # tolerance (ps) before the latest leaf, ahead of its input, one more on
 # each pass. A pad drives one short net, so it adds about 8 ps at SS and
@@ -170,6 +179,7 @@ proc branch_latencies {branch_registers corner} {
 # the lane.
 proc pad_clock_leaves {leaf_registers corner buffer_cell tolerance} {
   set added 0
+  estimate_routed_parasitics
   set means [branch_latencies $leaf_registers $corner]
   set target [tcl::mathfunc::max {*}[dict values $means]]
   for {set pass 1} {$pass <= 8} {incr pass} {
@@ -192,7 +202,7 @@ proc pad_clock_leaves {leaf_registers corner buffer_cell tolerance} {
         -buffer_name clk_pad_buffer_$added -net_name clk_pad_$added
       incr added
     }
-    estimate_parasitics -placement
+    estimate_routed_parasitics
     set means [branch_latencies $leaf_registers $corner]
   }
   puts "clock: $added pad buffers"
@@ -282,8 +292,12 @@ detailed_placement
 read_constraints_with_tree
 report_register_latency clk
 
-# Pad early leaves
+# Pad early leaves on global route estimates, then go back to placement
+# estimates for repair
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_global_routing_layer_adjustment M2-M6 0.25
 pad_clock_leaves $leaf_registers SS BUFx2_ASAP7_75t_SL 6
+report_register_latency clk
 detailed_placement
 estimate_parasitics -placement
 report_register_latency clk

@@ -44,12 +44,19 @@ repair_timing -setup -skip_last_gasp -repair_tns 100
 # repair stopped with RSZ-0064 on window copies behind a shared net.
 set hold_buffers [eco_hold_buffers 6.0 BUFx2_ASAP7_75t_R 10.0 25.0 40.0]
 
+# Give the window hops back their setup margin from their hold margin. The
+# routed tile read 3.9 ps of setup at SS on the window inputs against 4.3 ps
+# in release 1.2, with 6.2 ps of hold at FF against 1.3 ps. An LVT BUFx2 in
+# place of an RVT one in a port delay chain gains about 7 ps at SS and loses
+# about 2 ps at FF.
+set swapped [eco_trade_port_hold BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L 8.0 4.0 3.0]
+
 # Legalize the new and resized cells with the others locked, then route
 # every net near them again
 eco_legalize $block $before
 set changed [eco_changed_insts $block $before]
 set rerouted [lsort -unique [concat [eco_release_wires $block $changed 1.0] [eco_release_pins $block]]]
-puts "eco: [llength $changed] new, resized or moved cells, [llength $hold_buffers] hold buffers, [llength $rerouted] nets rerouted"
+puts "eco: [llength $changed] new, resized or moved cells, [llength $hold_buffers] hold buffers, [llength $swapped] port delay buffers swapped, [llength $rerouted] nets rerouted"
 global_route -end_incremental -congestion_report_file build/sme_tile/6_eco_congestion.rpt
 detailed_route -output_drc build/sme_tile/6_eco_drc.rpt -droute_end_iter 40 -verbose 1
 set violations [drt::detailed_route_num_drvs]
