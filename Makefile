@@ -18,6 +18,7 @@ include flow/stage.mk
 -include flow/handoff.mk
 -include flow/pins.mk
 -include flow/engine_view.mk
+-include flow/power.mk
 
 .PHONY: help
 help:

@@ -352,5 +352,6 @@ Records:
 - *Release 1.1* (release_1_1_run.rst): the release run of release 1.1, one ``make signoff`` of a42ee67 from a clean checkout, its layouts against the working build and what changed from release 1.0.
 - *Release 1.2 working build* (release_1_2_working.rst): STATUS.sat as a metal change on release 1.1's rebuilt base, the patch generated from the resynthesized RTL, its rounds, the layers it changed, the used spares and the engine's recorded sign-off.
 - *Release 1.2* (release_1_2_run.rst): the release run of release 1.2, one ``make signoff`` of ac77f63 from a clean checkout, its layouts against the working build and what changed from release 1.1.
+- *Release 1.3 power breakdown* (release_1_3_power.rst): release 1.2's sign-off power at TT split by group, unit, clock branch, Vt flavour and role at both levels.
 
 Pictures of the placed and routed tile and engine are in img/.

@@ -61,7 +61,7 @@ The test command, which CI runs:
 
 It runs the model tests, the tile bench, the requantizer test, the checks of the release 1.1 base (its RTL sums and DEF comparison, each also on a damaged input) and a dry run of a clean release run (`make -n signoff` on an empty build folder must name no target without a rule, and fails on a copy that lacks the tile's final DEF rule), then `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile and engine flows through placement, `signoff run --early` on both placed databases, the floorplan and scan target check with its fault run, and the reset and latency simulations with their fault runs.
 
-`make signoff` builds both levels to GDS, the engine as release 1.1's base (`make check-base` compares its DEF with release 1.1's) and then the release 1.2 patch on it (`make patch-engine`), runs each level's release sign-off, the project's own checks with their fault runs, and then the checks that read the sign-off reports (the interface timing report and the hand-off SDC check) and the hand-off package (`make handoff`). A release run compares its main figures with `runs/signoff.csv`, so a change that moves them is recorded first with `signoff run signoff/NAME.toml --record`. Other targets: `make test`, `make place-tile`, `make gds-tile`, `make place-engine`, `make gds-engine`, `make abstract-tile`, `make sims`, `make check-shares`, `make flat-timing`, `make check-model-flat`, `make check-clock`, `make check-engine-view`, `make report-interfaces`, `make check-handoff-sdc`, `make handoff`, `make report-turn-clock`, and for the patch `make patch-plan-engine` (writes the patch script from the resynthesized RTL into `build/patch`), `make check-patch-plan-engine` (compares it with the committed `flow/sme_engine/patch_1_2.tcl`) and `make patch-report-engine` (the layers whose shapes changed and the picture of the used spares). A changed patch script is committed by copying `build/patch/patch_1_2.tcl` over it.
+`make signoff` builds both levels to GDS, the engine as release 1.1's base (`make check-base` compares its DEF with release 1.1's) and then the release 1.2 patch on it (`make patch-engine`), runs each level's release sign-off, the project's own checks with their fault runs, and then the checks that read the sign-off reports (the interface timing report and the hand-off SDC check) and the hand-off package (`make handoff`). A release run compares its main figures with `runs/signoff.csv`, so a change that moves them is recorded first with `signoff run signoff/NAME.toml --record`. Other targets: `make test`, `make place-tile`, `make gds-tile`, `make place-engine`, `make gds-engine`, `make abstract-tile`, `make sims`, `make check-shares`, `make flat-timing`, `make check-model-flat`, `make check-clock`, `make check-engine-view`, `make report-interfaces`, `make check-handoff-sdc`, `make handoff`, `make report-turn-clock`, `make power-breakdown` (the sign-off power of both levels by group, unit, clock branch, Vt flavour and role, read from `POWER_RUN`, by default `build/signoff`, with its fault run `make power-breakdown-fault`), and for the patch `make patch-plan-engine` (writes the patch script from the resynthesized RTL into `build/patch`), `make check-patch-plan-engine` (compares it with the committed `flow/sme_engine/patch_1_2.tcl`) and `make patch-report-engine` (the layers whose shapes changed and the picture of the used spares). A changed patch script is committed by copying `build/patch/patch_1_2.tcl` over it.
 
 `make check-pins` holds both abstracts (`build/sme_tile/sme_tile.lef` and `build/sme_engine/sme_engine.lef`) to release 1.2's outline and pins. It writes a pin table of each abstract with `flow/handoff/pin_table.tcl` and compares it with the committed table of release 1.2's abstract (`flow/handoff/pins_release_1_2_sme_tile.txt` and `flow/handoff/pins_release_1_2_sme_engine.txt`): the size, and each pin's direction, use, layers and rectangles, with the supply pins on a line of their own. It never rebuilds an abstract, so you build them first (`make abstract-tile` and `make abstract-engine`). `make check-pins-fault` shows it failing on a copy of each abstract with a pin moved by one track, a pin on another layer and a pin removed, and on an unreadable line and a missing file. `make pins-release-1-2 RELEASE_1_2=FOLDER` writes the two tables again from release 1.2's abstracts in FOLDER.
 
