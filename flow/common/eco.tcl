@@ -161,7 +161,7 @@ proc eco_trade_port_hold {slow_cell fast_cell setup_target hold_floor hold_cost}
   foreach port [get_ports -filter "direction == input"] {
     # Collect the chain from the port
     set chain {}
-    set net [get_nets -quiet -of_objects $port]
+    set net [get_nets -quiet [get_full_name $port]]
     while {$net ne ""} {
       set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
       if {[llength $loads] != 1} {
