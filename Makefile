@@ -92,10 +92,12 @@ signoff-tile: build/sme_tile/final.gds
 signoff-engine: build/sme_engine/final.gds build/sme_engine/1_synth.v $(TILE_VIEW_FILES)
 	signoff run signoff/sme_engine.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/sme_engine
 
-# Checks that compare with the sign-off reports, and the hand-off package
+# Checks that compare with the sign-off reports, the hand-off package, and
+# the abstracts' pins against release 1.2's once the package has written the
+# engine's abstract
 .PHONY: after-signoff
 after-signoff:
-	$(MAKE) -j1 -k handoff check-handoff-sdc check-handoff-sdc-fault report-interfaces report-interfaces-fault
+	$(MAKE) -j1 -k handoff check-pins check-pins-fault check-handoff-sdc check-handoff-sdc-fault report-interfaces report-interfaces-fault
 
 # Run the checks one after another, also under make -j: flat-timing,
 # check-model-flat and check-engine-view each start a sub-make on their
