@@ -131,13 +131,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-if {$spare_cells > 0} {
+if {$spare_cells + [dict size $used_spares] == 0} {
+  puts "$level spare cells: none"
+} else {
   puts [format "%s spare cells, not counted: %d cells, %.1f um2 (%s)" $level $spare_cells $spare_area \
     [join [lmap {kind count} $spare_kinds {format "%d %s" $count $kind}] {, }]]
-} else {
-  puts "$level spare cells: none unused"
+  puts "$level used spare cells: $used_hold counted as hold buffers, $used_logic as logic"
 }
-puts "$level used spare cells: $used_hold counted as hold buffers, $used_logic as logic"
 
 # Judge both shares against the specification's limits
 set failed 0
