@@ -31,6 +31,12 @@ its figures come from its release run, one ``make signoff`` of that commit from
 a clean checkout (run record *Release 1.2*), whose layouts are the same as the
 working build's (run record *Release 1.2 working build*).
 
+Release 1.3 is the current release. It lowers the engine's power and changes
+nothing at the ports, which behave as in release 1.2 cycle for cycle. The RTL is
+release 1.2's, built in the base layers of both levels, and the tile has a new
+clock tree (see Power and Tile clock tree). Its figures come from the recorded
+sign-off of its working build (run record *Release 1.3 working build*).
+
 
 Function and pass protocol
 ==========================
@@ -484,7 +490,9 @@ control column adds two ``clk`` chains and one ``pclk`` chain, which makes 11.
 A tile segment holds 405 or 406 flip-flops. The lengths above are counted on the
 final engine of release 1.2 by the scan shift simulation (``make sim-scan``,
 release run of release 1.2), and every flip-flop counts once. Release 1.1 had 1,877 in
-each of chains 8 and 9 and 170 in chain 10.
+each of chains 8 and 9 and 170 in chain 10. Release 1.3 stitches the control
+column's chains again with the registers of STATUS.sat synthesized among the
+others, and its lengths are given in the run record *Release 1.3 working build*.
 
 ASAP7's scan flop (SDFH) has only a QN output, so every chain inverts between
 cells. The turn-around flop is a plain flop with a QN output (DFFHQN) and
@@ -811,8 +819,10 @@ cluster holds every input of the cluster low, and every output is left open.
      - 306
 
 The spare flip-flops are scan flops of the column's own kind, with D, SE and SI
-tied low, so they belong to no scan chain. Their clock pin is on ``clk``, and
-the clock tree puts them with the column's other ungated registers. Each cell is
+tied low, so they belong to no scan chain. The two flops of the cluster beside
+the APB registers are clocked by ``pclk``, so that a late fix in the APB
+registers finds flops on ``pclk``, and the other 34 by ``clk``. Each clock
+tree takes its spare flops as ungated sinks beside the cluster. Each cell is
 named ``spare_CLUSTER_CELL`` (``spare_sequencer_nand2_1``, for example), and the
 tie net of a cluster is ``spare_CLUSTER_low``.
 
@@ -854,95 +864,35 @@ repair and the ECO rounds neither resize, buffer nor remove them. The spare
 flip-flops stay free until the clock tree is built, because the tree moves every register's clock
 pin onto its branch, and they are dont_touch from global routing on. The
 placement, global routing and ECO stages stop unless every spare cell is still
-there, tied and open, and global routing checks the clock tree's database
-before it starts.
+there, tied and open, with each flop on its cluster's clock, and global
+routing checks the clock tree's database before it starts.
 
-The floorplan checks (``make check-targets``) and the share checks (``make
-check-shares``) count the spare cells apart from the design's own and print
-them on a line of their own, so no figure that is compared with a target
-counts a spare cell. The field takes 37.5 um2, about 1% of the column's cell
-area, and every cluster lies within 1.8 um of its centre in release 1.1.
+The floorplan check (``make check-targets``) counts the spare cells apart from
+the design's cells and prints them on a separate line. The share check
+(``make check-shares``) counts an unused spare apart as well, so that it dilutes
+neither share. A spare in use counts by its function. A used spare buffer, or a
+used spare inverter that drives another used spare inverter, counts as a hold
+buffer, because a metal fix puts one in only to delay a short path, and any
+other used spare counts as logic. In release 1.3 every spare cell is unused.
+The field takes 37.5 um2, about 1% of the column's cell area, and every cluster
+lies within 1.8 um of its centre in release 1.1.
 
 
 Release 1.2 metal change
 ------------------------
 
-Release 1.2 adds STATUS.sat (see Saturation flag) in metal alone. Every cell,
-fill cell, pin and clock tree cell of the engine stays where release 1.1 put it,
-and the tile is release 1.1's. The change uses spare cells of the control column
-in place of their tie nets, moves wires on M1 to M7 and their vias, and leaves
-M8, M9 and the vias above M7 as they were.
+Release 1.2 added STATUS.sat (see Saturation flag) in metal alone on release
+1.1's layout. Spare cells of the control column took the new logic in place of
+their tie nets, the changed nets were routed again on M1 to M7, and every cell,
+pin and clock tree cell stayed where release 1.1 put it. All spare flops were
+on ``clk`` then, so the flop that took STATUS.sat had its clock pin moved in
+metal to the ``pclk`` leaf net of the APB registers. The patch scripts and the
+copy of release 1.1's RTL that the base was built from are kept at commit
+ac77f63, and the run record *Release 1.2 working build* describes them.
 
-The base is release 1.1's engine layout, rebuilt by ``make`` from committed
-files. Its control column is synthesized from release 1.1's RTL of the five
-units that release 1.2 changes, kept byte for byte in ``rtl/release_1_1`` with
-their sha256 sums (``flow/base/release_1_1_rtl.sh`` writes them from commit
-a42ee67). Every other file is the current one. The stage ``check-base`` compares
-the base's final DEF and the tile's final DEF with release 1.1's (sha256
-3bc458b4... and d6d10a75...) before the patch is made, and stops on a
-difference.
-
-The patch is made from the resynthesized RTL. ``flow/sme_engine/patch_cones.py``
-reads the base's netlist and the synthesized netlist of the current RTL,
-simulates both on the same random values of every register, port and tile pin,
-and proves with an SMT solver which registers are new or have a new next state.
-It then builds each such next state from nets that the base already has, each
-cut proved equal to the new design's net, and from the new design's own cells
-where no base net serves. Yosys maps that logic onto the spare kit, and
-``flow/sme_engine/patch_plan.py`` puts each cell on the nearest free spare of
-its kind. The script that these write, ``flow/sme_engine/patch_1_2.tcl``, is
-committed and readable, one line for each spare used, and ``make
-check-patch-plan-engine`` writes it again and compares.
-
-.. list-table:: Registers of the change
-   :header-rows: 1
-   :widths: 34 14 52
-
-   * - Register
-     - Clock
-     - Made by
-   * - ``u_pass_tracker.pass_sat``
-     - ``clk``
-     - spare flop
-   * - ``u_pass_tracker.sat_queue[0]`` to ``[3]``
-     - ``clk``
-     - spare flops
-   * - ``u_core_config.sat_seen``
-     - ``clk``
-     - spare flop
-   * - ``u_core_config.snapshot_sat``
-     - ``clk``
-     - spare flop
-   * - ``u_apb_regs.sat``
-     - ``pclk``
-     - spare flop, its clock pin moved to a ``pclk`` leaf net
-   * - ``u_apb_regs.pslverr``
-     - ``pclk``
-     - existing flop, new next state from spare gates
-   * - ``u_apb_regs.prdata[3]``
-     - ``pclk``
-     - existing flop, new next state from spare gates
-
-Every spare flop was placed on ``clk``. STATUS.sat is a ``pclk`` register, so the
-flop that takes it has its clock pin moved in metal to the ``pclk`` leaf net of
-the APB registers beside it. That changes one sink of each clock tree, and the
-frozen check lists that flop as its one exception. The next release that changes
-base layers should give the APB cluster spare flops on ``pclk``.
-
-The eight new flops join the control column's chains of their clock in metal.
-Each takes the scan input and scan enable of a chain flop of its clock near it,
-and its QN drives that flop's scan input. The seven on ``clk`` join chain 9, and
-the one on ``pclk`` joins chain 10 (see Scan).
-
-The patch stage runs in rounds. Each round reads the previous route's
-extraction (the base's for the first), makes its edits, routes the changed nets
-again and is extracted and timed in sessions of its own. The first round makes
-the functional change, delays each new scan hop by two spare buffers, and
-buffers every pin below 5 ps of hold at FF from the nearest free spare buffers.
-A further round runs while a pin below 5 ps has a free spare buffer, or a pair
-of spare inverters, within 40 um and setup to spare, three rounds at most.
-The stage's log gives each round's worst setup at SS and hold at FF and every
-pin below the target with its verdict.
+Release 1.3 builds the same RTL in the base layers of both levels. STATUS.sat
+is synthesized with the rest of the control column, no spare cell is used, and
+the flow has no base, patch or frozen comparison any more.
 
 
 Clock tree
@@ -1007,6 +957,85 @@ and spacing change, not the limit. The trial on the seven-lane floorplan, record
 in the run record *Engine placement and trial clock tree*, measured 37.8 ps per
 100 um with BUFx12f repeaters every 100 um on a double-width M6 spine, and 344.7
 ps from the clock pin to the column 0 tile pins, so the outline stands.
+
+Tile clock tree
+---------------
+
+The tile's clock tree stage builds the tree from the placed registers without
+the flow's tree builder. The clock pin drives one root buffer, and the root
+drives nine trunk buffers, each at the centre of about six of the 53 branch
+loads. These are the 50 clock gates and three buffers that stand in for a gate
+ahead of the ungated registers of each quarter of the core that holds any, so
+that every register sits the same number of stages from the pin. Below each
+branch the registers are halved across the longer side of their box until each
+group holds at most 24, and each group gets one leaf buffer at its centre.
+
+.. list-table:: Tile clock tree cells, release 1.3 working build
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Stage
+     - Cell
+     - Count
+   * - Root
+     - ``BUFx16f_ASAP7_75t_SL``
+     - 1
+   * - Trunk
+     - ``BUFx16f_ASAP7_75t_SL``
+     - 9
+   * - Clock gates
+     - ``ICGx4_ASAP7_75t_SL``
+     - 50
+   * - Stand-ins for a gate
+     - ``BUFx10_ASAP7_75t_SL``
+     - 3
+   * - Leaves
+     - ``BUFx4f_ASAP7_75t_SL``
+     - 160
+   * - Pads ahead of early leaves
+     - ``BUFx2_ASAP7_75t_SL``
+     - 236
+
+The leaves of a gate that drives one leaf buffer see the clock well before
+those of a gate that drives six across a lane. Pads therefore go in ahead of the
+early leaf buffers, one more on each pass, until the mean latency of every
+leaf's registers at SS is within 6 ps of the latest leaf's. The passes read
+the latencies on a global route of the placed tile, because placement estimates
+read the long nets of the gates that drive six leaves too slow, and leaves
+padded on them were no longer matched after routing. A pad drives one short net and
+switches only with its gate, so it costs little power. The tree stays SLVT,
+because LVT buffers put the latest registers past the limit of 200 ps at SS.
+Every SLVT cell of the tile is one of the 459 cells above, 1.72% of its cells.
+
+.. list-table:: Tile clock latency, release 1.3 working build (ps)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Corner
+     - Earliest register
+     - Mean
+     - Latest register
+     - Spread
+   * - SS
+     - 134.9
+     - 147.7
+     - 159.9
+     - 25.0
+   * - FF
+     - 84.2
+     - 92.6
+     - 101.1
+     - 17.0
+
+The cell counts come from the clock tree stage of the working build, and the
+latencies from its final timing session on the routed extraction, timed from an
+ideal edge at the clock pin. The tile's recorded sign-off of the same layout
+reads the same mean and spread at SS. Every register lies inside the plan of
+120 to 160 ps at SS. Before the pads, the clock tree stage read the registers
+from 117.5 to 171.7 ps at SS on placement estimates. Inside the engine the
+tile's latency grows with the transition at its clock pin, and the engine's
+clock figures of release 1.3 are given in the run record *Release 1.3 working
+build*.
 
 
 Tile boundary budgets
@@ -1139,3 +1168,52 @@ Other budgets
 
 The drops of the two levels add, because a tile cell sees the top's drop at the
 tile's M6 grid plus the tile's own, so the 3% is shared out between them.
+
+
+Power
+=====
+
+The specification's goal is at most 205.0 mW for the engine at TT on the
+sustained workload, the bench's workload run in ``func``. Sign-off computes the
+engine's figure as the control column's own power plus 16 times the tile's,
+whose activity comes from the engine bench at tile (0, 0). Release 1.2 drew
+228.0 mW. Release 1.3 must meet the goal and hold every other limit of
+release 1.2.
+
+In release 1.2 the 16 tiles drew 220.1 mW of the 228.0 mW, and in each tile
+the clock drew nearly half (run record *Release 1.3 power breakdown*). The tree
+and its gates took 4.531 mW of the tile's 13.756 mW (32.9%), and the flops'
+clock pins 2.092 mW (15.2%). The flow's tree builder had put 469 BUFx16f on
+the 3,247 registers, with 103 BUFx12f balance buffers and 282 dummy loads, and
+the 469 BUFx16f alone drew 3.856 mW. The control column drew 7.94 mW.
+
+The measure of release 1.3 is therefore the tile's clock tree (see Tile clock
+tree). Each BUFx4f leaf drives about 20 registers, and the tree has 459 cells
+with its gates in place of 865. The logic of the tile and the control column is
+synthesized from the same RTL as before.
+
+.. list-table:: Tile power at TT on the workload (mW)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Part
+     - Release 1.2
+     - Release 1.3 working build
+   * - Clock tree and gates
+     - 4.531
+     - 1.397
+   * - Flops
+     - 4.237
+     - 4.252
+   * - Combinational logic
+     - 4.988
+     - 4.945
+   * - Tile
+     - 13.756
+     - 10.595
+
+The release 1.2 figures come from the sign-off of its release run, and the
+release 1.3 figures from the tile's recorded sign-off of the working build.
+The tile draws 3.161 mW less, 3.134 mW of it in the clock tree. The engine's
+figure of release 1.3, against the goal, is given in the run record *Release
+1.3 working build*.
