@@ -14,14 +14,19 @@ The measured figures in these notes come from the release run of release 1.1
 (one ``make signoff`` of commit a42ee67 from a clean checkout, run record
 *Release 1.1*) unless they name release 1.0 or release 1.2, and each names the
 run that made it. The layouts of that run are the same as the working build's,
-DEF for DEF. Release 1.2 changes the engine in metal alone (the specification,
-Release 1.2 metal change), so its pins, outline, clock tree and cells stay as
-described here. Its scan chains, its spare cells and its engine timing figures
-are given from its release run (one ``make signoff`` of commit ac77f63 from a
-clean checkout, run record *Release 1.2*), whose layouts are the same as its
-working build's (run record *Release 1.2 working build*). The engine timing
-figures quoted from release 1.1 below were not read again on release 1.2 unless
-a table says so.
+DEF for DEF. Release 1.2 changed the engine in metal alone (the specification,
+Release 1.2 metal change). Its scan chains and engine timing figures are given
+from its release run (one ``make signoff`` of commit ac77f63 from a clean
+checkout, run record *Release 1.2*).
+
+Release 1.3, the current release, lowers the engine's power (the specification,
+Power). It builds release 1.2's RTL again in the base layers of both levels
+with a new tile clock tree, and keeps release 1.2's outline, pins and port
+behaviour (``make check-pins`` holds both abstracts to release 1.2's). Its tile
+figures come from the tile's recorded sign-off of the release 1.3 working
+build, and its engine figures are in the run record *Release 1.3 working
+build*. The engine timing figures quoted below from earlier releases were not
+read again on release 1.3.
 
 
 Hand-off views
@@ -282,7 +287,9 @@ average. Clock your registers at the mean of each corner. The engine's 450
 ``clk`` port registers lie within 24.2 ps of that mean at SS (20.9 ps at TT,
 19.3 ps at FF), and its 69 ``pclk`` port registers within 7.9 ps, against the
 50 ps limit of sign-off on ``clk`` (engine sign-off clocks check on the release
-1.0 layout).
+1.0 layout). Release 1.3 builds the engine's tree again on the new tile, so
+take its latency from the headers of its own hand-off SDCs, which the run record
+*Release 1.3 working build* quotes.
 
 Match the latency at every corner, not only at SS. The engine's latency falls by
 a third from SS to FF, and a tree of yours that reaches it with cells in one
@@ -514,6 +521,8 @@ above. Keep the static drop of your grid at the engine's M9 straps within 1.62%
 on VDD (11.3 mV) and 1.67% on VSS (11.7 mV). The engine draws 228.05 mW at TT on
 the sustained workload, 220.26 mW of it in the 16 tiles, each counted with the
 13.77 mW of the tile's own run (engine sign-off power check on release 1.0).
+Release 1.3 lowers the tile's power, and the run record *Release 1.3 working
+build* gives the engine's figure.
 
 
 Scan and modes
@@ -553,8 +562,10 @@ on ``clk`` and chain 10 on ``pclk``, both at 100 MHz with ``scan_en`` high.
 
 The lengths are counted through every chain by the scan shift simulation
 (``make sim-scan``) on the final engine of release 1.2 (its release run). Release
-1.2 added seven flops to chain 9 and one to chain 10. A full load of the
-longest chain takes 6,497 shift cycles, or 65.0 us at 100 MHz. In ``shift`` the
+1.2 added seven flops to chain 9 and one to chain 10. Release 1.3 stitches the
+control column's chains 8 to 10 again from synthesis, and the run record
+*Release 1.3 working build* gives their lengths. A full load of the longest
+chain takes 6,497 shift cycles, or 65.0 us at 100 MHz. In ``shift`` the
 scan ports have 4 ns in and out on their chain's clock, counted from the latency
 in Clock.
 
@@ -592,88 +603,20 @@ take the inputs of the cells that you need off the tie net, connect them and
 the outputs to the design's nets and route the changed nets again, so the base
 layers stay as delivered. In OpenROAD you must first clear dont_touch on each
 changed cell and tie net (``setDoNotTouch 0``), because the database refuses to
-reconnect a dont_touch cell. A spare flip-flop is already clocked from the
-column's ungated branches, so you change only its D input and its output. It is
-in no scan chain, and your pattern tool sees it as a scan flop with SE and SI
-tied low. The spares take 37.5 um2, and the floorplan check
-(``make check-targets``) counts them apart from the design's cells (release 1.1
+reconnect a dont_touch cell. A spare flip-flop is already clocked, so you
+change only its D input and its output. The two flip-flops of the ``apb_regs``
+cluster are on ``pclk`` beside the APB registers, and the other 34 are on
+``clk``. A spare flip-flop is in no scan chain, and your pattern tool sees it
+as a scan flop with SE and SI tied low. The spares take 37.5 um2 (release 1.1
 release run).
 
-Release 1.2 used 120 of the 288 spare gates and flip-flops (the tie cells
-aside) to add STATUS.sat, and 168 are left. The table gives the spares used and
-left in each cluster of release 1.2 (the patch stage's last timing log in its
-release run). The APB cluster has no spare left. Most of the spare buffers went
-into hold delays, and only ``column_0``, ``column_4``, ``column_7``,
-``column_8``, ``requantizer_r1`` and ``result_fifo`` still have one or two, none
-of them north of ``column_8``. Every spare flip-flop that is left is still on ``clk``, and the flop that
-holds STATUS.sat now runs on the ``pclk`` leaf net of the APB registers. The
-eight flip-flops that release 1.2 used are in the scan chains, so the spare
-flip-flops that are left are the ones with SE and SI tied low.
-
-.. list-table:: Spares used and left in release 1.2, by cluster
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Cluster
-     - Used
-     - Left
-   * - ``apb_regs``
-     - 16
-     - 0
-   * - ``sequencer``
-     - 14
-     - 2
-   * - ``requantizer_r0``
-     - 13
-     - 3
-   * - ``requantizer_r1``
-     - 5
-     - 11
-   * - ``result_fifo``
-     - 0
-     - 16
-   * - ``column_12``
-     - 11
-     - 5
-   * - ``column_11``
-     - 12
-     - 4
-   * - ``column_10``
-     - 14
-     - 2
-   * - ``column_9``
-     - 13
-     - 3
-   * - ``column_8``
-     - 9
-     - 7
-   * - ``column_7``
-     - 1
-     - 15
-   * - ``column_6``
-     - 2
-     - 14
-   * - ``column_5``
-     - 2
-     - 14
-   * - ``column_4``
-     - 1
-     - 15
-   * - ``column_3``
-     - 2
-     - 14
-   * - ``column_2``
-     - 2
-     - 14
-   * - ``column_1``
-     - 2
-     - 14
-   * - ``column_0``
-     - 1
-     - 15
-   * - All
-     - 120
-     - 168
+In release 1.3 every spare cell is unused, because STATUS.sat, which release
+1.2 made from 120 of them, is synthesized with the rest of the column. The
+floorplan check (``make check-targets``) counts the spares apart from the
+design's cells. The share check (``make check-shares``) counts an unused spare
+apart too, and a used one by its function. A used spare buffer, or a pair of
+used spare inverters in series, counts as a hold buffer, and any other used
+spare counts as logic.
 
 
 What the timing views model
@@ -891,29 +834,35 @@ listed in the specification, Channels and pins, and in ``pins.csv``. ``clk`` and
 ``scan_en`` are on its inner edge (south in R0) on M5, 39.8 and 37.8 um from its
 west edge. Its supply pins are 17 M6 straps of each rail, at a pitch of 5.4 um.
 
-.. list-table:: Clock latency of the tile's port registers (ps)
+.. list-table:: Clock latency of the tile's registers, release 1.3 working build (ps)
    :header-rows: 1
    :widths: 25 25 25 25
 
    * - Corner
-     - Early
-     - Late
+     - Earliest
      - Mean
+     - Latest
    * - SS
-     - 146.9
-     - 175.9
-     - 161.4
+     - 134.9
+     - 147.7
+     - 159.9
    * - TT
-     - 116.1
-     - 135.6
-     - 125.9
+     -
+     - 111.9
+     -
    * - FF
-     - 98.3
-     - 116.6
-     - 107.5
+     - 84.2
+     - 92.6
+     - 101.1
 
-These figures come from the tile's hand-off SDC headers of release 1.0, and the
-SDCs state them as at the engine.
+The mean at each corner is the tile sign-off's mean clock arrival at the
+registers, from which the tile's port budgets count. The earliest and latest
+registers come from the tile's final timing session on the same layout, which
+reports SS and FF only. Sign-off reads a spread of 25.0 ps over all registers
+at SS, and the registers on port paths within 12.8 ps of the mean. Clock your
+registers that drive or capture the tile's pins at the mean of each corner.
+The tile's hand-off SDC headers state the latency of a reference port register,
+as at the engine.
 
 .. list-table:: Tile port budgets
    :header-rows: 1
