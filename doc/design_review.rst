@@ -15,7 +15,9 @@ apart from the further DRC draws of V7, which ran on the working build's
 layouts, the same DEF for DEF. Rows M1 to M5 come from release 1.2, the metal
 change that adds STATUS.sat. Release 1.2 (commit ac77f63) holds their fixes, and
 its release run (run record *Release 1.2*) ran and passed the checks that the
-last column names.
+last column names. Release 1.3 builds the engine from its RTL again and has no
+patch stage or frozen check, so rows M1, M2 and M5 stand as the record of
+release 1.2.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -331,7 +333,8 @@ last column names.
        extraction and ends with a fresh extraction and a timing read against
        its targets (5 ps of hold at FF), then repeats or stops with the figure
        and its path. The first round buffers that scan hop from a spare.
-     - The patch stage's log
+     - The patch stage's log in release 1.2 (run record *Release 1.2 working
+       build*)
    * - M2
      - Every spare flop was placed on ``clk``, so a late fix that needs a
        register among the APB registers (``pclk``) cannot use a spare as
@@ -341,7 +344,8 @@ last column names.
        ``pclk`` leaf net, listed as the frozen check's one exception with that
        reason. The next base-layer release should put ``pclk`` spare flops in
        the APB cluster.
-     - Frozen check, spare listing
+     - Frozen check and spare listing of release 1.2, and R23 below from
+       release 1.3 on
    * - M3
      - The verification plan said that the align run writes STATUS.align_err
        clear in the cycle of a set. No run did.
@@ -366,4 +370,69 @@ last column names.
      - The first round puts two spare buffers in each new scan hop, and a round
        takes a spare buffer or a pair of spare inverters within 40 um where
        none is free within 20 um.
-     - The patch stage's log
+     - The patch stage's log in release 1.2 (run record *Release 1.2 working
+       build*)
+
+Rows R17 and R23 to R26 come from reading releases 1.0 to 1.2 as a chip team
+would, after their release runs, and keep the numbers that those readings gave
+them. R23 is the finding of row M2. The table gives the state of each after
+release 1.3, with tile figures from the tile's recorded sign-off of the
+release 1.3 working build.
+
+.. list-table:: Findings read again in release 1.3
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - State after release 1.3
+     - Covered by
+   * - R17
+     - In releases 1.0 to 1.2 the tile's window-hop inputs were signed off
+       with 4.3 ps of setup at SS and 1.3 ps of hold at FF. No path fails, but
+       hold inside a tile reads a few ps worse in flat timing than in the tile
+       alone, so the margins are thin.
+     - Note
+     - Read again on the new tile layout. The tile ECO swaps an RVT delay
+       buffer of a window input's chain for its LVT twin where setup at SS is
+       short and hold at FF allows it (five in the working build). The window
+       inputs now have 9.3 ps of setup at SS and 6.4 ps of hold at FF.
+     - Tile sign-off, and flat timing in every release run
+   * - R23
+     - Every spare flop was on ``clk``, so a fix that needs a ``pclk`` register
+       among the APB registers could take a spare only by moving its clock pin
+       in metal.
+     - Minor
+     - Closed. The two spare flops of the ``apb_regs`` cluster are on
+       ``pclk``, and the placement, clock tree, global routing and ECO stages
+       stop unless each spare flop is on its cluster's clock.
+     - Spare checks of the engine flow
+   * - R24
+     - The patched engine's DRC drew only the default windows (304 of 1,520),
+       and no record showed which windows held the shapes of the 234 nets
+       that the patch routed again.
+     - Minor
+     - Release 1.3 is not a metal-only release and holds no patch. DRC draws
+       further seeds on both levels, and the release 1.3 record gives the
+       windows covered.
+     - DRC runs with ``--seed``, run record *Release 1.3 working build*
+   * - R25
+     - The share check counted the 28 spare buffers that delay hold paths
+       apart from the hold buffers, and the floorplan and scan target check
+       read the placed base (chain 10 at 170 flops against 171 on the patched
+       engine).
+     - Minor
+     - Closed. The share check counts a used spare by its function, and
+       ``make signoff`` runs the target check on the final databases.
+     - ``make check-shares`` and its fault run, ``make check-targets`` in
+       ``make signoff``
+   * - R26
+     - The patch planner filled the nearest free cluster gate by gate, so the
+       saturation path ran through four clusters and took the engine's setup
+       from +34.3 to +27.1 ps at SS.
+     - Note
+     - Not applicable. Release 1.3 synthesizes STATUS.sat with the rest of the
+       column and has no patch. A later metal-only change should weigh a
+       cone's wire length and slack when it maps the cone onto clusters.
+     - Engine setup in the run record *Release 1.3 working build*
