@@ -333,6 +333,15 @@ corner named. A dash means that the stage reached does not give the figure.
      - 0
      - 0
      - 3,584 um2 of engine cells and 37.5 um2 of spares, 120 spares used
+   * - Release 1.3 working build, tile
+     - tile
+     - GDS, the leaf clock tree and the ECO's port delay swaps, signed off with ``--record`` (slack from sign-off)
+     - +9.3
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0
+     - 3,645 um2, 54%
 
 Records:
 
@@ -353,5 +362,6 @@ Records:
 - *Release 1.2 working build* (release_1_2_working.rst): STATUS.sat as a metal change on release 1.1's rebuilt base, the patch generated from the resynthesized RTL, its rounds, the layers it changed, the used spares and the engine's recorded sign-off.
 - *Release 1.2* (release_1_2_run.rst): the release run of release 1.2, one ``make signoff`` of ac77f63 from a clean checkout, its layouts against the working build and what changed from release 1.1.
 - *Release 1.3 power breakdown* (release_1_3_power.rst): release 1.2's sign-off power at TT split by group, unit, clock branch, Vt flavour and role at both levels.
+- *Release 1.3 working build* (release_1_3_working.rst): the tile's leaf clock tree and its pads, the tile ECO's port delay swaps, the engine built from the current RTL with ``pclk`` spare flops, and the recorded sign-off of both levels against the power goal.
 
 Pictures of the placed and routed tile and engine are in img/.
