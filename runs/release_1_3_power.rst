@@ -577,4 +577,75 @@ default ``POWER_RUN`` stops on the missing inputs and exits 2:
 Plan
 ----
 
-(to follow)
+The goal asks for 23.03 mW less than release 1.2, 1.44 mW less in each tile
+if the control column stays as it is. The clock tree is the one line of the
+breakdown that holds that much in a cell group the flow alone decides, so it
+is the measure taken. The others were weighed against it and are left for a
+later release. Savings below are per tile and, in parentheses, for the engine.
+None of them aims at glitches, which sign-off does not count.
+
+.. list-table:: Measures weighed
+   :header-rows: 1
+   :widths: 22 20 16 26 16
+
+   * - Measure
+     - Breakdown line
+     - Estimated saving
+     - Cost
+     - Decision
+   * - Leaf buffers of about 24 registers in place of the tree builder's
+       H-tree, with small pads in place of the balance buffers
+     - clock tree 4.409 mW: 469 BUFx16f 3.856 mW, 103 BUFx12f 0.471 mW, 282
+       dummy loads 0.295 mW
+     - about 3.0 mW (48 mW): some 160 BUFx4f and 250 small pads in place of
+       about 800 large buffers, each BUFx4f about a quarter of a BUFx16f
+     - a wider latency spread than the builder's balanced tree, and hold
+       repair that follows it; no RTL or test change
+     - taken
+   * - BUFx8 in place of the BUFx16f root and trunk
+     - trunk and root 0.210 mW
+     - 0.1 mW (1.6 mW)
+     - about 10 ps more latency on every register
+     - left, too small
+   * - A clock gate for the tag flops, open while any stage holds a beat
+     - ungated branch 0.375 mW and the tag flops' clock pins 0.163 mW, clocked
+       every cycle, changing on 1% of edges
+     - up to 0.25 mW (4 mW), the tile being idle in 46% of the workload's cycles
+     - an RTL change in every lane with its lock-step check, a gate enable
+       that the reset must open, coverage and mutants again
+     - left
+   * - Compress the eight 16-bit carry-save rows of a lane to two 18-bit rows
+       before the L2 register
+     - L2 rows 0.847 mW in 728 flops, and their clock branch
+     - about 0.65 mW (10 mW): 476 flops fewer
+     - four carry-save levels, about 120 to 160 ps at SS, move from L3 into
+       L2; an RTL change with its lock-step check, coverage and mutants
+     - left
+   * - A hold budget at the weight inputs from the engine in place of hold
+       buffers in the tile
+     - 952 hold buffers ahead of the weight registers, 0.342 mW
+     - about 0.3 mW (5 mW)
+     - the tile's weight input budgets and the engine's weight paths change
+     - left
+   * - No port buffer on the weight streams at the top
+     - 5,392 weight input buffers of the control column, 2.10 mW
+     - about 1.5 mW at the engine
+     - the engine's port buffering and its interface timing change
+     - left
+   * - RVT or LVT in place of faster cells, and smaller cells, off the
+       critical paths
+     - leakage 0.049 mW a tile; the SLVT cells draw 4.473 mW because they are
+       the clock tree, not because of their Vt
+     - under 0.05 mW a tile
+     - none that pays
+     - left
+
+The measure is judged at placement with ``make power-placed-tile``, which
+simulates the placed netlist on the workload and reads the power at TT with
+placement estimates. Its guards are the tile's sign-off (power, timing at SS
+and FF with the window hops read against release 1.2's +4.3 ps of setup and
++1.3 ps of hold), the engine's sign-off, ``make check-clock`` (tile latency
+120 to 200 ps on every instance, insertion at most 595 ps, skew at most
+100 ps), ``make check-shares`` (hold buffers, SLVT) and ``make
+check-model-flat``. The outcome is in the run record *Release 1.3 working
+build*.

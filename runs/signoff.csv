@@ -14,15 +14,15 @@ sme_engine,synth_cells,15259
 sme_engine,timed_endpoints,32387
 sme_engine,wire_length_um,165071
 sme_tile,bench_pass_cycles,64
-sme_tile,cell_area_um2,3816.2
+sme_tile,cell_area_um2,3645.13
 sme_tile,core_area_um2,6841.59
 sme_tile,die_area_um2,7204.34
 sme_tile,excepted_endpoints,0
 sme_tile,exceptions,2
-sme_tile,hold_slack_ns,0.001274
+sme_tile,hold_slack_ns,0.005922
 sme_tile,period_ns,1
-sme_tile,power_mw,13.7558
-sme_tile,setup_slack_ns,0.004301
+sme_tile,power_mw,10.5951
+sme_tile,setup_slack_ns,0.009281
 sme_tile,synth_cells,24374
 sme_tile,timed_endpoints,13436
-sme_tile,wire_length_um,112312
+sme_tile,wire_length_um,109886
