@@ -19,6 +19,7 @@ include flow/stage.mk
 -include flow/pins.mk
 -include flow/engine_view.mk
 -include flow/power.mk
+-include flow/power_carried.mk
 
 .PHONY: help
 help:

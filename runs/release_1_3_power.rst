@@ -640,9 +640,16 @@ None of them aims at glitches, which sign-off does not count.
      - none that pays
      - left
 
-The measure is judged at placement with ``make power-placed-tile``, which
-simulates the placed netlist on the workload and reads the power at TT with
-placement estimates. Its guards are the tile's sign-off (power, timing at SS
+The measure is judged at placement with ``make power-carried-tile``
+(``flow/power/carried_power.tcl``). It reads a tile database at TT with
+placement estimates, or with its extraction, and sets each pin to the activity
+that the workload gave it in a sign-off power run of the same synthesized
+netlist. Each buffer or inverter that the run did not see takes the activity of
+the nearest pin upstream that it did see, which in zero delay is exact for a
+change that only adds, removes or resizes buffers. It fails when more than 5%
+of the pins are left without activity (``make power-carried-tile-fault`` reads
+a tenth of the activity file and fails on 73,947 of 92,130 pins). An RTL change
+would need a new workload run first. Its guards are the tile's sign-off (power, timing at SS
 and FF with the window hops read against release 1.2's +4.3 ps of setup and
 +1.3 ps of hold), the engine's sign-off, ``make check-clock`` (tile latency
 120 to 200 ps on every instance, insertion at most 595 ps, skew at most
