@@ -1,0 +1,202 @@
+Release 1.3 working build
+=========================
+
+Release 1.3 lowers the engine's power on its sustained workload, with the RTL,
+the ports, the outline, the pins and the clock of release 1.2. The breakdown of
+release 1.2's sign-off (run record *Release 1.3 power breakdown*) put a third
+of the tile's power in its clock tree, so the measure is a new tree for the
+tile. The engine is built again from the same RTL, with STATUS.sat synthesized
+like any other logic and spare flops on ``pclk`` beside the APB registers.
+
+This record covers the working build in ``build/`` of the main checkout, with
+four threads for the stages and eight for the pinned routing stages. The tile
+was built twice from its clock tree stage on; the engine once, on the second
+tile. Each level's sign-off ran with ``--record`` and wrote
+``runs/signoff.csv``.
+
+.. image:: img/sme_tile_route_1_3.png
+   :width: 300
+   :alt: Routed tile of release 1.3
+
+Tile clock tree
+---------------
+
+Release 1.2's tree builder made an H-tree below each of the tile's 53 clock
+branches and clustered its sinks by the BUFx16f's load limit. Its log shows
+the split of a lane's window copies down to eight registers a buffer:
+
+.. code-block:: text
+
+   [INFO CTS-0051] Sink buffer is BUFx16f_ASAP7_75t_SL.
+   [INFO CTS-0010]  Clock net "g_lane\[0\].u_lane/u_window_gate.gated_clk" has 128 sinks.
+       Sinks per sub-region: 8
+
+That gave 469 BUFx16f for 3,247 registers, 103 BUFx12f balance buffers and 282
+dummy loads, 4.409 mW of the tile's 13.756 mW. The new stage
+(``flow/sme_tile/cts.tcl``) keeps the root, the trunk, the clock gates and the
+three ungated stand-in buffers, and below each branch splits the registers by
+halving into equal groups of at most 24, each driven by one BUFx4f at its
+centre. Leaves below a gate that drives one leaf buffer come about 40 ps before
+those below a gate that drives six across a lane, so small BUFx2 pads go
+ahead of the early leaf buffers, one more on each pass, until every leaf is
+within 6 ps of the latest.
+
+Each try was judged on the clock tree stage's database with the workload's
+activity carried over from release 1.2's sign-off power run (the method of
+``make power-carried-tile``, which was committed after the first tries), and
+with the stage's own timing read at SS and FF.
+
+.. list-table:: Tile clock tree tries at the clock tree stage
+   :header-rows: 1
+   :widths: 34 12 12 14 14 14
+
+   * - Tree
+     - Power mW
+     - Clock tree and gates mW
+     - Latency at SS, ps
+     - Setup at SS, ps
+     - Hold at FF, ps
+   * - Release 1.2, H-tree of BUFx16f
+     - 13.445
+     - 4.181
+     - 173.8 to 189.7
+     - -1.5
+     - +10.0
+   * - Leaves on k-means groups, BUFx12f balance buffers at branch roots
+     - 10.777
+     - 1.497
+     - 151.9 to 181.6
+     - -3.9
+     - +8.9
+   * - Leaves on equal groups, pads ahead of leaves on placement estimates
+     - 10.483
+     - 1.195
+     - 164.0 to 182.2
+     - +1.4
+     - +9.7
+   * - The same, pads on global route estimates (built)
+     - 10.347
+     - 1.130
+     - 155.3 to 174.7
+     - -6.0
+     - +10.0
+
+K-means gave groups of 4 to 40 registers, and 122 balance buffers of the old
+size at the branch roots. A first try of pads at the branch roots put a weak
+BUFx2 in front of a gate's whole net and moved the latest registers from 171.7
+to 200.0 ps. Pads ahead of each leaf buffer drive one short net.
+
+The first routed tile, with pads on placement estimates, read 136.4 to 166.3 ps
+at SS on its extraction, a spread of 30.0 ps against 18.2 ps on the estimates.
+The leaves that had set the target, those below the gates of the L2 rows and
+the window copies, came out first:
+
+.. code-block:: text
+
+   leaf clk_leaf_buffer_1281747 sinks 21 mean 137.1 gate g_lane[1].u_lane/u_stage2_gate.u_icg gatefan 5
+   leaf clk_leaf_buffer_761695 sinks 21 mean 165.5 gate clk_pad_buffer_2762055 gatefan 1
+
+Placement estimates read those long gate nets about 25 ps slower than the
+extraction. The pad passes now read a global route of the placed tile, which
+left 236 pads and a routed spread of 25.0 ps (134.9 to 159.9 ps at SS).
+
+Window hop margins
+------------------
+
+Review finding R17 asks that a new tile keep the window hops' margins of
+release 1.2, +4.3 ps of setup at SS and +1.3 ps of hold at FF. The first routed
+tile's recorded sign-off read +3.9 ps and +6.2 ps. The worst path ran through
+six RVT delay buffers that the clock tree stage and hold repair had put ahead
+of the window input buffer:
+
+.. code-block:: text
+
+   0.0039 Startpoint: win_in_data[42] (input port clocked by clk) Endpoint: win_out_data[42]$_DFF_P_
+
+The tile's ECO now swaps the last RVT BUFx2 of such a chain for its LVT twin
+of the same footprint where setup is short and hold allows it
+(``eco_trade_port_hold`` in ``flow/common/eco.tcl``). In the second build it
+swapped five:
+
+.. code-block:: text
+
+   eco: win_in_data[67] setup 0.9 hold 12.3, port_hold2414 swapped to BUFx2_ASAP7_75t_L
+   eco: 20 new, resized or moved cells, 14 hold buffers, 5 port delay buffers swapped, 996 nets rerouted
+
+The second tile's recorded sign-off reads +9.3 ps of setup at SS and +5.9 ps of
+hold at FF over all paths, and +9.3 ps and +6.4 ps on the window inputs.
+
+Tile against release 1.2
+------------------------
+
+Release 1.2's figures are its release run's; release 1.3's come from the
+recorded sign-off of this build (``build/signoff/sme_tile``), the tile's final
+stage log and ``make power-breakdown`` on that sign-off.
+
+.. list-table:: Tile
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3 working build
+   * - Power on the workload at TT
+     - 13.756 mW
+     - 10.595 mW (-23.0%)
+   * - Clock tree buffers and inverters
+     - 815 cells, 4.409 mW
+     - 409 cells, 1.251 mW
+   * - Clock gates
+     - 0.121 mW
+     - 0.146 mW
+   * - Flops, clock pins
+     - 2.092 mW
+     - 2.106 mW
+   * - Flops, data and outputs
+     - 2.142 mW
+     - 2.144 mW
+   * - Combinational logic
+     - 4.988 mW
+     - 4.945 mW
+   * - Leakage
+     - 0.049 mW
+     - 0.021 mW
+   * - Window copies with their clock branch
+     - 1.162 + 1.153 mW
+     - 1.167 + 0.293 mW
+   * - L2 rows with their clock branch
+     - 0.847 + 0.600 mW
+     - 0.851 + 0.236 mW
+   * - Cells, cell area (fill and taps apart)
+     - 27,170, 3,816.2 um2
+     - 26,645, 3,645.1 um2
+   * - SLVT cells
+     - 625 (2.30%), all in the clock
+     - 459 (1.72%), all in the clock
+   * - Hold buffers
+     - 1,787 cells, 0.487 mW, 3.41% of cell area
+     - 1,645 cells, 0.449 mW, 3.14% of cell area
+   * - Port hold buffers
+     - 542
+     - 565
+   * - Latency at SS, the tile's own reading
+     - 152.5 to 172.1 ps
+     - 134.9 to 159.9 ps
+   * - Setup at SS, hold at FF
+     - +4.3 ps, +1.3 ps
+     - +9.3 ps, +5.9 ps
+   * - Window inputs, setup at SS and hold at FF
+     - +4.3 ps, +1.3 ps
+     - +9.3 ps, +6.4 ps
+   * - Signal wire length
+     - 112,312 um
+     - 109,886 um
+   * - Static IR drop
+     - 0.31%
+     - 0.265%
+   * - Pins against release 1.2's abstract
+     -
+     - 687 signal and 2 supply pins equal (``make check-pins``)
+
+The clock tree's switching share rose (0.756 of 1.251 mW) because the leaf
+nets are longer, but its internal power fell from 3.129 to 0.490 mW.
