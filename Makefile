@@ -20,6 +20,7 @@ include flow/stage.mk
 -include flow/engine_view.mk
 -include flow/power.mk
 -include flow/power_carried.mk
+-include flow/power_placed.mk
 
 .PHONY: help
 help:
