@@ -363,5 +363,6 @@ Records:
 - *Release 1.2* (release_1_2_run.rst): the release run of release 1.2, one ``make signoff`` of ac77f63 from a clean checkout, its layouts against the working build and what changed from release 1.1.
 - *Release 1.3 power breakdown* (release_1_3_power.rst): release 1.2's sign-off power at TT split by group, unit, clock branch, Vt flavour and role at both levels.
 - *Release 1.3 working build* (release_1_3_working.rst): the tile's leaf clock tree and its pads, the tile ECO's port delay swaps, the engine built from the current RTL with ``pclk`` spare flops, and the recorded sign-off of both levels against the power goal.
+- *Tile power at placement* (tile_placed_power.rst): the tile's power on the workload from a placed, clock tree or routed database, calibrated on release 1.2 against sign-off.
 
 Pictures of the placed and routed tile and engine are in img/.

@@ -31,7 +31,7 @@ step() {
   shift
   if ! "$@" > "$log" 2>&1; then
     tail -n 20 "$log"
-    fail "$(basename "$1") failed, see $log"
+    fail "$(basename "$log" .log) step failed, see $log"
   fi
 }
 

@@ -122,6 +122,7 @@ foreach group $groups {
 }
 set scene [sta::cmd_scene]
 set pins 0
+set clock_pins 0
 set quiet_pins {}
 foreach inst [sta::network_leaf_instances] {
   if {[$inst liberty_cell] eq "NULL"} {
@@ -136,8 +137,13 @@ foreach inst [sta::network_leaf_instances] {
       continue
     }
     incr pins
-    if {[lindex [get_property $pin activity] 2] ne "vcd"} {
-      lappend quiet_pins [get_full_name $pin]
+    # Count the clock's own activity apart. The timer gives it to pins on
+    # an ungated branch of a defined clock ahead of the trace.
+    set origin [lindex [get_property $pin activity] 2]
+    if {$origin eq "clock"} {
+      incr clock_pins
+    } elseif {$origin ne "vcd"} {
+      lappend quiet_pins "[get_full_name $pin] $origin"
     }
   }
 }
@@ -149,7 +155,8 @@ foreach group $groups {
   set total [lmap sum $total part $group_power($group) {expr {$sum + $part}}]
 }
 lassign $total internal switching leakage power
-set coverage [expr {$pins > 0 ? 100.0 * ($pins - [llength $quiet_pins]) / $pins : 0.0}]
+set traced_pins [expr {$pins - $clock_pins - [llength $quiet_pins]}]
+set coverage [expr {$pins > 0 ? 100.0 * $traced_pins / $pins : 0.0}]
 set report [open $report_path w]
 set lines [list \
   [format "database %s" $database] \
@@ -163,6 +170,8 @@ foreach group $groups {
   lappend lines [format "%s_mw %.3f cells %d" $group [expr {[lindex $group_power($group) 3] * 1e3}] $group_count($group)]
 }
 lappend lines [format "pins %d" $pins]
+lappend lines [format "pins_from_trace %d" $traced_pins]
+lappend lines [format "pins_from_clock %d" $clock_pins]
 lappend lines [format "pins_without_activity %d" [llength $quiet_pins]]
 lappend lines [format "activity_coverage_pct %.2f" $coverage]
 foreach line $lines {
