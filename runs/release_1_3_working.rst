@@ -81,6 +81,11 @@ with the stage's own timing read at SS and FF.
      - -6.0
      - +10.0
 
+``make power-placed-tile``, which simulates the workload on each database's own
+netlist (run record *Tile power at placement*), reads the built tree's clock
+tree database at 10.677 mW against 13.851 mW for release 1.2's, a saving of
+3.17 mW against 3.10 mW on carried-over activity.
+
 K-means gave groups of 4 to 40 registers, and 122 balance buffers of the old
 size at the branch roots. A first try of pads at the branch roots put a weak
 BUFx2 in front of a gate's whole net and moved the latest registers from 171.7
@@ -200,3 +205,48 @@ stage log and ``make power-breakdown`` on that sign-off.
 
 The clock tree's switching share rose (0.756 of 1.251 mW) because the leaf
 nets are longer, but its internal power fell from 3.129 to 0.490 mW.
+
+Tile DRC windows
+----------------
+
+Sign-off's DRC runs the kit's deck on 36 of the tile's 80 windows (a grid of 8
+by 10). Five further draws ran with ``signoff run signoff/sme_tile.toml --only
+drc --seed N`` (N = 1 to 5), each in its own output folder, and each window was
+located from the middle of its small shapes. None found a marker on a judged
+rule.
+
+.. list-table:: Tile DRC windows
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Draw
+     - Windows
+     - Union
+     - Markers on judged rules
+   * - Recorded sign-off (no seed)
+     - 36
+     - 36
+     - 0
+   * - Seed 1
+     - 36
+     - 58
+     - 0
+   * - Seed 2
+     - 36
+     - 66
+     - 0
+   * - Seed 3
+     - 36
+     - 70
+     - 0
+   * - Seed 4
+     - 36
+     - 73
+     - 0
+   * - Seed 5
+     - 36
+     - 74
+     - 0
+
+The six windows that no draw took are those of the bottom row at columns 0
+and 3 to 7, the same six as in release 1.1.
