@@ -250,3 +250,125 @@ rule.
 
 The six windows that no draw took are those of the bottom row at columns 0
 and 3 to 7, the same six as in release 1.1.
+
+Engine
+------
+
+.. image:: img/sme_engine_route_1_3.png
+   :width: 600
+   :alt: Routed engine of release 1.3
+
+The engine was built once, from synthesis of the current RTL to GDS, on the
+second tile's views. Its flow is release 1.1's again, without the base and
+patch stages of release 1.2. The spare field holds 306 cells in 18 clusters,
+none used, and the two spare flops of the cluster beside the APB registers sit
+on the ``pclk`` tree (``spare_apb_regs_flop_0`` and ``_1``, 173 ``pclk``
+registers at 120.4 to 129.6 ps at SS after the clock tree stage).
+
+The tile's registers now sit earlier behind its clock pin, so the engine's
+tree reads a wider spread of tile latency. The final stage's log:
+
+.. code-block:: text
+
+   clock: extracted SS tile clock pins 343.2 to 352.1 ps, spread 8.9 ps
+   clock: extracted SS tile registers 464.3 to 508.9 ps (internal 121.1 to 156.8), mean 485.6 ps
+   clock: extracted SS insertion 534.3 ps, skew over all registers 76.9 ps
+   timing: extracted SS setup wns 29.6 tns 0.0 hold wns 10.8 tns 0.0
+   timing: extracted FF setup wns 263.7 tns 0.0 hold wns 4.8 tns 0.0
+
+The recorded sign-off (``signoff run signoff/sme_engine.toml --record``)
+passed 28 checks and failed one item, the pending row of the power goal,
+which nothing failed under any more:
+
+.. code-block:: text
+
+   FAIL  goals        3 of 4 items passed, 0 s
+           fail pending/power_mw: nothing fails under the pending row sme_engine:goals:power_mw: remove the row
+   figures: bench_pass_cycles=64 ... power_mw=177.3 period_ns=1 setup_slack_ns=0.02924 hold_slack_ns=0.004822
+   SIGNOFF FAIL sme_engine (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+The row was removed (``signoff/pending`` no longer exists), and a run of
+``--only bench,size,placement,power,goals`` judged the goals again without
+it. The whole engine sign-off was not run again.
+
+.. list-table:: Engine
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3 working build
+   * - Power on the workload at TT
+     - 228.03 mW
+     - 177.30 mW (-22.2%)
+   * - Control column's own cells
+     - 7.94 mW
+     - 7.78 mW
+   * - Tiles, 16 times each tile's own run
+     - 220.09 mW
+     - 169.52 mW
+   * - Control column clock, sequential and combinational power
+     - 2.14, 1.88, 3.93 mW
+     - 2.08, 1.89, 3.81 mW
+   * - Placed cells, cell area
+     - 25,029, 3,621.5 um2
+     - 24,767, 3,597.3 um2
+   * - Hold buffers (``make check-shares``)
+     - 5.33% of cell area, spares apart
+     - 5.01%, no spare used
+   * - SLVT cells
+     - 22.22%
+     - 21.81%
+   * - Setup at SS, hold at FF, ``func``
+     - +27.1 ps, +1.6 ps
+     - +29.2 ps, +4.8 ps
+   * - Setup at SS, hold at FF, ``shift``
+     - +692.5 ps, +1.6 ps
+     - +684.3 ps, +4.8 ps
+   * - Flat timing, ``func``
+     - +27.1 ps, +1.6 ps
+     - +28.0 ps, +4.8 ps
+   * - Insertion delay and block skew at SS (``make check-clock``)
+     - 554.9 ps, 65.9 ps
+     - 547.6 ps, 83.0 ps
+   * - Tile clock latency at SS, every instance
+     - 146.9 to 165.1 ps
+     - 129.4 to 154.4 ps
+   * - Tile view against flat timing (``func``)
+     - setup within 2.9 ps, hold at most 1.0 ps optimistic
+     - setup within 2.8 ps, hold at most 0.9 ps optimistic
+   * - Engine view against the engine's timing
+     - setup within 3.7 ps, hold at most 0.7 ps optimistic
+     - setup within 4.0 ps, hold at most 1.2 ps optimistic
+   * - Static IR drop
+     - 1.08%
+     - 0.835%
+   * - Scan chains of the control column
+     - 1,877, 1,884 and 171 flops
+     - 1,880, 1,881 and 171 flops
+   * - Coverage, mutants
+     - 100% and 100%, 100% and 95%
+     - 100% and 100%, 100% and 95% (survivor 109)
+   * - DRC windows drawn, markers on judged rules
+     - 304 of 1,520, none
+     - 304 of 1,520, none
+
+Every own check of ``make own-checks`` passed with its fault run (targets on
+the final databases, shares, the reset, latency and scan simulations, flat
+timing, model-to-flat, clock, engine view).
+
+What failed or went unchecked
+-----------------------------
+
+- No ``make signoff`` of one commit from a clean checkout ran for release
+  1.3. The layouts here were built in steps in one build folder, the tile's
+  clock tree and ECO stages twice as their scripts changed.
+- The engine's full sign-off did not run again after the pending row was
+  removed. The tile's recorded mutant figure (100% and 100%) counts its own
+  bench, which a release run leaves out.
+- The tile's latency floor margin is 9.4 ps (129.4 ps against 120 ps) and
+  the block skew margin 17.0 ps. The leaves' routed spread (25.0 ps) is wider
+  than the 19 ps that the pads matched on global route estimates.
+- The clock transition at the tile's registers is 45.2 ps at TT against the
+  sign-off limit of 60 ps, up from 21.0 ps.
+- No further DRC draw ran on the engine.
