@@ -342,6 +342,24 @@ corner named. A dash means that the stage reached does not give the figure.
      - 0
      - 0
      - 3,645 um2, 54%
+   * - Release 1.3 working build, tile, first tree
+     - tile
+     - GDS, pads on placement estimates, signed off with ``--record`` (slack from sign-off); the window inputs read +3.9 ps
+     - +3.9
+     - 0
+     - +6.2 (FF)
+     - 0
+     - 0
+     - 3,667 um2, 54%
+   * - Release 1.3 working build, engine
+     - engine
+     - GDS, built from the current RTL on the second tile, signed off with ``--record`` (slack from sign-off), 177.3 mW
+     - +29.2
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0
+     - 3,597 um2 of engine cells and spares, no spare used
 
 Records:
 
