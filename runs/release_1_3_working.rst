@@ -289,7 +289,13 @@ which nothing failed under any more:
 
 The row was removed (``signoff/pending`` no longer exists), and a run of
 ``--only bench,size,placement,power,goals`` judged the goals again without
-it. The whole engine sign-off was not run again.
+it:
+
+.. code-block:: text
+
+   PASS  goals        3 of 3 items passed, 0 s
+
+The whole engine sign-off was not run again.
 
 .. list-table:: Engine
    :header-rows: 1
@@ -356,6 +362,19 @@ it. The whole engine sign-off was not run again.
 Every own check of ``make own-checks`` passed with its fault run (targets on
 the final databases, shares, the reset, latency and scan simulations, flat
 timing, model-to-flat, clock, engine view).
+
+After the sign-offs, ``make after-signoff`` built the hand-off package (46
+files), and the checks that read the sign-off reports passed with their fault
+runs: the pin check (tile 687 signal and 2 supply pins, engine 5,650 and 2,
+each equal to release 1.2's abstract), the hand-off SDC check (36 passed, 0
+failed, every slack equal to sign-off's) and the interface report (both levels
+within 1.0 ps of sign-off).
+
+.. code-block:: text
+
+   PASS sme_engine outline 759.888 x 199.260 um and signal pins: 5650 compared, equal to release 1.2
+   handoff sdc: 36 passed, 0 failed
+   interfaces: PASS sme_engine, every group timed and the worst slack of each corner within 1.0 ps of sign-off
 
 What failed or went unchecked
 -----------------------------
