@@ -1,7 +1,8 @@
 # sme_engine clock tree plan
 
 # Estimate clock wires as M6 at double width, half the resistance of a
-# plain M6 wire, as the spine is routed and as the trial tree measured it
+# plain M6 wire, as the trial tree measured it. The spine is routed at triple
+# width (cts.tcl), so the estimate is a little slow on the spine's wires.
 set rc_file [open $platform_dir/setRC.tcl]
 regexp {layer M6 -resistance (\S+) -capacitance (\S+)} [read $rc_file] -> m6_resistance m6_capacitance
 close $rc_file
