@@ -375,7 +375,7 @@ release 1.2.
 
 Rows R17 and R23 to R26 come from reading releases 1.0 to 1.2 as a chip team
 would, after their release runs, and keep the numbers that those readings gave
-them. R23 is the finding of row M2. The table gives the state of each after
+them. Row R27 comes from the DRC draws after release 1.3's release run. R23 is the finding of row M2. The table gives the state of each after
 release 1.3, with tile figures from the tile's recorded sign-off of the
 release 1.3 working build.
 
@@ -414,9 +414,11 @@ release 1.3 working build.
        that the patch routed again.
      - Minor
      - Release 1.3 is not a metal-only release and holds no patch. DRC draws
-       further seeds on both levels, and the release 1.3 record gives the
-       windows covered.
-     - DRC runs with ``--seed``, run record *Release 1.3 working build*
+       further seeds on both levels: the tile's six draws cover 74 of its 80
+       windows, the engine's five 841 of its 1,520. Seed 3 of the engine found
+       R27.
+     - DRC runs with ``--seed``, run records *Release 1.3 working build* and
+       *Release 1.3*
    * - R25
      - The share check counted the 28 spare buffers that delay hold paths
        apart from the hold buffers, and the floorplan and scan target check
@@ -436,3 +438,15 @@ release 1.3 working build.
        column and has no patch. A later metal-only change should weigh a
        cone's wire length and slack when it maps the cone onto clusters.
      - Engine setup in the run record *Release 1.3 working build*
+   * - R27
+     - The engine's clock tree stage routed the spine's M6 at double width
+       (64 nm). The kit's deck flags an M6 piece shorter than 641 nm whose
+       width is an even multiple of the 32 nm minimum (M6.W.3), and one 0.592
+       um jog of ``clock_node_east_west_out`` in the middle channel broke it in
+       release 1.3's release run, in a window that sign-off's default draw did
+       not take.
+     - Major
+     - The spine's M6 is routed at triple width (96 nm), which the rule allows
+       at any length. Open until an engine layout with it has its own sign-off
+       and release run.
+     - DRC runs with ``--seed``, run record *Release 1.3*

@@ -22,10 +22,13 @@ checkout, run record *Release 1.2*).
 Release 1.3, the current release, lowers the engine's power (the specification,
 Power). It builds release 1.2's RTL again in the base layers of both levels
 with a new tile clock tree, and keeps release 1.2's outline, pins and port
-behaviour (``make check-pins`` holds both abstracts to release 1.2's). Its tile
-figures come from the tile's recorded sign-off of the release 1.3 working
-build, and its engine figures are in the run record *Release 1.3 working
-build*. The engine timing figures quoted below from earlier releases were not
+behaviour (``make check-pins`` holds both abstracts to release 1.2's). Its
+figures come from its release run (one ``make signoff`` of commit 31f2e9d from
+a clean checkout, run record *Release 1.3*), whose layouts are the working
+build's (run record *Release 1.3 working build*). A DRC draw after that run
+found two markers of the kit's rule M6.W.3 on one short jog of the engine's
+clock spine in the middle channel, so that layout is not yet clean (see the
+README). The engine timing figures quoted below from earlier releases were not
 read again on release 1.3.
 
 

@@ -34,8 +34,14 @@ working build's (run record *Release 1.2 working build*).
 Release 1.3 is the current release. It lowers the engine's power and changes
 nothing at the ports, which behave as in release 1.2 cycle for cycle. The RTL is
 release 1.2's, built in the base layers of both levels, and the tile has a new
-clock tree (see Power and Tile clock tree). Its figures come from the recorded
-sign-off of its working build (run record *Release 1.3 working build*).
+clock tree (see Power and Tile clock tree). Its release run, one ``make
+signoff`` of commit 31f2e9d from a clean checkout (run record *Release 1.3*),
+gave SIGNOFF PASS at both levels with the working build's layouts (run record
+*Release 1.3 working build*), and its figures are the ones given here. Further
+DRC draws after that run found two markers of the kit's rule M6.W.3 on one jog
+of the engine's clock spine, so release 1.3's layout is not yet clean; the
+engine's clock tree stage now routes the spine's M6 at triple width (see
+Clock tree).
 
 
 Function and pass protocol
@@ -901,7 +907,10 @@ Clock tree
 The clock enters at the northeast corner. A trunk runs about 98 um down the east
 end to the middle channel and about 366 um west along it to the middle of the
 tile columns. The spine is a balanced tree along the middle channel on M6, at
-double width and spacing. Its root drives two branches to the middle of each
+triple width (96 nm) and double spacing. The kit's rule M6.W.3 forbids an M6
+piece shorter than 641 nm whose width is an even multiple of the 32 nm minimum,
+and the double-width spine of release 1.3's release run broke it on one 0.592
+um jog (run record *Release 1.3*). Its root drives two branches to the middle of each
 half, each of those drives two branches to the middle of each pair of columns,
 and each of those drives one tap a column. Mirrored branches have equal wire and
 equal stages, so the tile clock pins match at every corner. Each tap drives the

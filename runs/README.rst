@@ -360,6 +360,24 @@ corner named. A dash means that the stage reached does not give the figure.
      - 0
      - 0
      - 3,597 um2 of engine cells and spares, no spare used
+   * - Release 1.3 release run, tile
+     - tile
+     - GDS, release run: one ``make signoff`` of 31f2e9d in a clean clone (slack from sign-off), the working build's layout
+     - +9.3
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0
+     - 3,645 um2, 54%
+   * - Release 1.3 release run, engine
+     - engine
+     - GDS, release run: one ``make signoff`` of 31f2e9d in a clean clone (slack from sign-off), the working build's layout, 177.3 mW; a later draw (seed 3) found two M6.W.3 markers on one clock spine jog
+     - +29.2
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0 in the release run's 304 windows; 2 in seed 3
+     - 3,597 um2 of engine cells and spares, no spare used
 
 Records:
 
@@ -381,6 +399,7 @@ Records:
 - *Release 1.2* (release_1_2_run.rst): the release run of release 1.2, one ``make signoff`` of ac77f63 from a clean checkout, its layouts against the working build and what changed from release 1.1.
 - *Release 1.3 power breakdown* (release_1_3_power.rst): release 1.2's sign-off power at TT split by group, unit, clock branch, Vt flavour and role at both levels.
 - *Release 1.3 working build* (release_1_3_working.rst): the tile's leaf clock tree and its pads, the tile ECO's port delay swaps, the engine built from the current RTL with ``pclk`` spare flops, and the recorded sign-off of both levels against the power goal.
+- *Release 1.3* (release_1_3_run.rst): the release run of commit 31f2e9d, one ``make signoff`` from a clean checkout, its layouts against the working build, four further DRC draws of the engine with the M6.W.3 markers that one of them found, and what changed from release 1.2.
 - *Tile power at placement* (tile_placed_power.rst): the tile's power on the workload from a placed, clock tree or routed database, calibrated on release 1.2 against sign-off.
 
 Pictures of the placed and routed tile and engine are in img/.

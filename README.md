@@ -6,13 +6,13 @@ Juneberry-SME is a balanced-sparsity INT8 matrix-vector engine for batch-one LLM
 
 Release 1.3 lowers the engine's power on its sustained workload, with the RTL, ports, outline, pins and clock of release 1.2. A breakdown of release 1.2's sign-off power found a third of each tile's power in its clock tree, where the tree builder had put one BUFx16f on every eight registers (run record *Release 1.3 power breakdown*). The tile's clock tree stage now drives equal groups of at most 24 registers from BUFx4f leaf buffers, with small pads that balance the leaves on global route estimates. The engine is built again from the same RTL, with STATUS.sat synthesized like any other logic and two spare flops on `pclk` beside the APB registers.
 
-Release 1.3 is not signed off yet. Its working build draws 177.3 mW on the workload at TT against release 1.2's 228.0 mW (-22.2%), under the goal of 205.0 mW, with every other bar of release 1.2 met. The tile's recorded sign-off gave SIGNOFF PASS. The engine's recorded sign-off passed 28 checks and failed only on the pending row of the power goal, which nothing failed under any more; the row is removed, and a run of the bench, size, placement, power and goals checks without it is in the run record *Release 1.3 working build*. No `make signoff` of one commit from a clean checkout has run for release 1.3, so it is not a release yet. The figures below are the working build's.
+Release 1.3 ran its release run on commit 31f2e9d: one `make signoff` from a clean checkout gave SIGNOFF PASS at both levels, with 177.3 mW on the workload at TT against release 1.2's 228.0 mW (-22.2%), under the goal of 205.0 mW, and every other bar of release 1.2 met in that run (run record *Release 1.3*). After it, four further DRC draws of the same engine layout found two markers of the kit's rule M6.W.3 in one window that the release run did not draw: a 0.592 um jog of the engine's clock spine, routed at double width, an even multiple of M6's minimum width. So release 1.3's layout is not DRC clean, and release 1.3 is not a clean release. The engine's clock tree stage now routes the spine at triple width; that change needs its own recorded sign-off and a new release run, and until then release 1.2 stays the last clean release. The figures below are those of the release run of 31f2e9d.
 
 Release 1.2, the previous release, stands on commit ac77f63 and stays buildable from it: STATUS.sat as a metal-only change on release 1.1's layout, signed off by one `make signoff` from a clean checkout (run record *Release 1.2*). Release 1.1 stands on commit a42ee67 and release 1.0 on 7106cc6. Their figures are in their run records in [runs/](runs/README.rst).
 
 ## Targets and results
 
-| Target | Limit | Release 1.3 working build | Release 1.2 | Check |
+| Target | Limit | Release 1.3 (31f2e9d) | Release 1.2 | Check |
 |---|---|---|---|---|
 | Power on the workload at TT | at most 205.0 mW | 177.3 mW (control column 7.78 mW, each tile 10.595 mW) | 228.0 mW (7.94 mW, 13.756 mW) | engine and tile sign-offs |
 | Sustained pass interval at K = 1,024 | at most 64 cycles | 64 cycles (`FIGURE pass_cycles 64`) | 64 cycles | testbench run `workload`, both sign-offs |
@@ -29,12 +29,12 @@ Release 1.2, the previous release, stands on commit ac77f63 and stays buildable 
 | Hold buffers | under 8% of cell area | tile 3.29%, engine 5.01% | 3.41%, 5.33% | `make check-shares` |
 | SLVT cells | at most 28% | tile 1.72%, engine 21.81% | 2.30%, 22.22% | `make check-shares` |
 | Static IR drop | 1% in the tile, 2% at the top | tile 0.265%, engine 0.835% | 0.31%, 1.08% | sign-offs |
-| DRC and LVS | clean | no marker on the judged rules in 74 of the tile's 80 windows (six draws) and the engine's 304 default windows, LVS clean | tile 36, engine 304 windows | sign-offs |
+| DRC and LVS | clean | **not met**: the release run's sign-offs found no marker on the judged rules (tile 36, engine 304 windows) and LVS clean; further draws cover 74 of the tile's 80 windows with no marker, and 841 of the engine's 1,520 with two M6.W.3 markers on one clock spine jog (seed 3) | tile 36, engine 304 windows, no marker | sign-offs, `--seed` draws |
 | Outline and pins | release 1.2's | die areas 7,204.3 and 151,415.3 um2; tile 687 signal and 2 supply pins equal to release 1.2's abstract, engine 5,650 signal and 2 supply pins equal | | sign-offs, `make check-pins` |
 | Spare cells | | 306 placed, none used, 2 flops on `pclk` | 120 used, 168 left | engine placement, `make check-shares` |
 | Scan chains | every chain shifts | 11 chains; control column 1,880, 1,881 and 171 flops | 1,877, 1,884 and 171 | `make sim-scan` |
 | Line and branch coverage | at least 90% | tile 100% and 100%, engine 100% and 100% | the same | sign-offs |
-| Mutants | 85% of 30 and 70% of 20 in control logic | engine 100% and 95% (survivor 109, as in release 1.2); tile 100% and 100% in its recorded run, which also counts the tile's own bench | tile 96.7% and 75.0%, engine 100% and 95% | sign-offs |
+| Mutants | 85% of 30 and 70% of 20 in control logic | tile 96.7% and 75.0%, engine 100% and 95% (survivor 109, as in release 1.2) | the same | sign-offs |
 
 ## Status
 
@@ -44,15 +44,14 @@ Closed in release 1.1: early and late views of both levels in both modes, the en
 
 Closed in release 1.2: STATUS.sat in the specification, interface, model, RTL and testbench, made in metal on release 1.1's layout and proved by sign-off's `equiv` and `rtl`.
 
-Closed in release 1.3, in its working build: the power breakdown of release 1.2 (`make power-breakdown`), the tile's leaf clock tree, the tile ECO's port delay swaps that keep the window hops' margins, the engine built straight from its RTL, `pclk` spare flops, the share check's rule for a used spare, the target check on the final databases, the pin check against release 1.2's abstracts (`make check-pins`), two ways to judge a tile's power at placement (`make power-carried-tile` and `make power-placed-tile`), and further DRC draws of the tile.
+Closed in release 1.3, in its release run of 31f2e9d: the power breakdown of release 1.2 (`make power-breakdown`), the tile's leaf clock tree, the tile ECO's port delay swaps that keep the window hops' margins, the engine built straight from its RTL, `pclk` spare flops, the share check's rule for a used spare, the target check on the final databases, the pin check against release 1.2's abstracts (`make check-pins`), two ways to judge a tile's power at placement (`make power-carried-tile` and `make power-placed-tile`), further DRC draws of the tile, and four further DRC draws of the engine.
 
 Open and known weaknesses:
 
-- Release 1.3 is not a release yet: one `make signoff` of one commit from a clean checkout is still to run, and its figures will replace the working build's here.
+- Release 1.3's engine breaks the kit's rule M6.W.3 at one place: a 0.592 um jog of the clock net `clock_node_east_west_out` in the middle channel, routed at the spine's double width (64 nm), which the rule forbids on M6 pieces shorter than 641 nm. Seed 3 of the further DRC draws found it; the release run's default windows did not take it (run record *Release 1.3*). The engine's clock tree stage now routes the spine's M6 at triple width (96 nm). A new engine layout with that change, its recorded sign-off and a new `make signoff` of one commit from a clean checkout are needed before release 1.3 is clean.
 - The tile's clock latency at SS now reaches down to 129.4 ps against the floor of 120 ps (146.9 ps in release 1.2), and the block skew is 83.0 ps against the limit of 100 ps (65.9 ps). After routing, the tile's leaves spread over 25.0 ps, where the pads had matched them within 19 ps on global route estimates, and the tile's registers sit 12 ps earlier on average.
 - The clock transition at the tile's registers reads 45.2 ps at TT against sign-off's limit of 60 ps (21.0 ps with the old tree), because each BUFx4f leaf drives up to 24 registers.
-- The engine's recorded sign-off ran with the pending row of the power goal still in place and failed only on that row; the full engine sign-off was not run again without it. The tile's recorded mutant figure counts its own bench, which a release run leaves out.
-- Only the engine's 304 default DRC windows were drawn on release 1.3's engine. The tile's six bottom-row windows at columns 0 and 3 to 7 were drawn by none of its six draws.
+- DRC draws cover 841 of the engine's 1,520 windows over five draws and 74 of the tile's 80 over six. The tile's six bottom-row windows at columns 0 and 3 to 7 were drawn by none of its draws.
 - Further power measures were weighed and left: a gate for the tag flops, narrower L2 rows, a hold budget at the weight inputs and the top's weight port buffers (run record *Release 1.3 power breakdown*).
 - The engine views' reset setup arcs, the engine's hold at SS through the tile's late view and the speed-dependent verdict on engine mutant 96 stand as in release 1.1 (see the *Release 1.1* record).
 
