@@ -400,6 +400,7 @@ Records:
 - *Release 1.3 power breakdown* (release_1_3_power.rst): release 1.2's sign-off power at TT split by group, unit, clock branch, Vt flavour and role at both levels.
 - *Release 1.3 working build* (release_1_3_working.rst): the tile's leaf clock tree and its pads, the tile ECO's port delay swaps, the engine built from the current RTL with ``pclk`` spare flops, and the recorded sign-off of both levels against the power goal.
 - *Release 1.3* (release_1_3_run.rst): the release run of commit 31f2e9d, one ``make signoff`` from a clean checkout, its layouts against the working build, four further DRC draws of the engine with the M6.W.3 markers that one of them found, and what changed from release 1.2.
+- *Engine clock spine at triple width* (engine_spine_width.rst): the engine built again with its spine's M6 at triple width against M6.W.3, its ECO rounds, and the static IR miss on the south strip's rail that no M5 strap reaches.
 - *Tile power at placement* (tile_placed_power.rst): the tile's power on the workload from a placed, clock tree or routed database, calibrated on release 1.2 against sign-off.
 
 Pictures of the placed and routed tile and engine are in img/.

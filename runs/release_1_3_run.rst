@@ -227,8 +227,7 @@ The two markers are the ends of one wire of the clock net
 The net carries the non-default rule ``clock_spine`` of the engine's clock tree
 stage, which routes the spine's M6 at double width (64 nm, twice the minimum
 of 32 nm). The deck flags a piece of M6 shorter than 641 nm whose width is an
-even multiple of the minimum; this jog is 592 nm long, and every other spine
-wire on M6 is longer. A scan of the whole engine GDS with KLayout, measuring
+even multiple of the minimum, and this jog is 592 nm long. A scan of the whole engine GDS with KLayout, measuring
 the widths of merged M4 to M7 pieces shorter than the deck's limits in the way
 the rule reads them, found these two edges and no other; the same scan found
 none in the tile's GDS nor in release 1.2's engine GDS, whose spine had no such
@@ -334,9 +333,11 @@ Open
 
 - The engine breaks M6.W.3 at one clock spine jog. The engine's clock tree
   stage now routes the spine's M6 at triple width (96 nm, an odd multiple),
-  which the rule allows at any length. That change needs a new engine layout,
-  a recorded sign-off of it and a new ``make signoff`` of one commit from a
-  clean checkout before release 1.3 is clean; its state is in the README.
+  which the rule allows at any length. The first engine built with it is clear
+  of M6.W.3 but fails static IR on a rail of the south strip (run record
+  *Engine clock spine at triple width*). A layout that passes, its recorded
+  sign-off and a new ``make signoff`` of one commit from a clean checkout are
+  needed before release 1.3 is clean.
 - Only 841 of the engine's 1,520 windows and 74 of the tile's 80 have been
   drawn. The scan of the whole GDS for this one rule covers the rest for
   M6.W.3 alone.

@@ -48,7 +48,7 @@ Closed in release 1.3, in its release run of 31f2e9d: the power breakdown of rel
 
 Open and known weaknesses:
 
-- Release 1.3's engine breaks the kit's rule M6.W.3 at one place: a 0.592 um jog of the clock net `clock_node_east_west_out` in the middle channel, routed at the spine's double width (64 nm), which the rule forbids on M6 pieces shorter than 641 nm. Seed 3 of the further DRC draws found it; the release run's default windows did not take it (run record *Release 1.3*). The engine's clock tree stage now routes the spine's M6 at triple width (96 nm). A new engine layout with that change, its recorded sign-off and a new `make signoff` of one commit from a clean checkout are needed before release 1.3 is clean.
+- Release 1.3's engine breaks the kit's rule M6.W.3 at one place: a 0.592 um jog of the clock net `clock_node_east_west_out` in the middle channel, routed at the spine's double width (64 nm), which the rule forbids on M6 pieces shorter than 641 nm. Seed 3 of the further DRC draws found it; the release run's default windows did not take it (run record *Release 1.3*). The engine's clock tree stage now routes the spine's M6 at triple width (96 nm, commit e06895d). An engine built with it has no such piece left, but its ECO rounds put 1,466 hold buffers where the release run put 636, hundreds of them on the VSS rail at y = 2.7 um in the south strip below `u_tile_r1_c7`, which no M5 strap reaches, and sign-off's static IR check fails there (4.03% on VSS against 2%; run record *Engine clock spine at triple width*). So a `make signoff` of the current main fails until the strips' rails next to the tile rows are fed or kept free of ECO cells, and `runs/signoff.csv` keeps the release run's figures. Then the new layout needs its recorded sign-off and a new release run before release 1.3 is clean.
 - The tile's clock latency at SS now reaches down to 129.4 ps against the floor of 120 ps (146.9 ps in release 1.2), and the block skew is 83.0 ps against the limit of 100 ps (65.9 ps). After routing, the tile's leaves spread over 25.0 ps, where the pads had matched them within 19 ps on global route estimates, and the tile's registers sit 12 ps earlier on average.
 - The clock transition at the tile's registers reads 45.2 ps at TT against sign-off's limit of 60 ps (21.0 ps with the old tree), because each BUFx4f leaf drives up to 24 registers.
 - DRC draws cover 841 of the engine's 1,520 windows over five draws and 74 of the tile's 80 over six. The tile's six bottom-row windows at columns 0 and 3 to 7 were drawn by none of its draws.
