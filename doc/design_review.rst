@@ -446,7 +446,10 @@ release 1.3 working build.
        release 1.3's release run, in a window that sign-off's default draw did
        not take.
      - Major
-     - The spine's M6 is routed at triple width (96 nm), which the rule allows
-       at any length. Open until an engine layout with it has its own sign-off
-       and release run.
+     - Open. 64 nm is not in M6's width table (32, 160, 288, 416, 544 nm). A
+       spine at 96 nm cleared the jog but is not in the table either, broke
+       the LEF's 72 nm spacing for wide wires, and its ECO crowded a strip
+       rail into an IR miss (run record *Engine clock spine at triple
+       width*). The flow keeps 64 nm, the released layout, until a spine at
+       160 nm and 72 nm of spacing is built and signed off.
      - DRC runs with ``--seed``, run record *Release 1.3*

@@ -39,8 +39,7 @@ signoff`` of commit 31f2e9d from a clean checkout (run record *Release 1.3*),
 gave SIGNOFF PASS at both levels with the working build's layouts (run record
 *Release 1.3 working build*), and its figures are the ones given here. Further
 DRC draws after that run found two markers of the kit's rule M6.W.3 on one jog
-of the engine's clock spine, so release 1.3's layout is not yet clean; the
-engine's clock tree stage now routes the spine's M6 at triple width (see
+of the engine's clock spine, so release 1.3's layout is not yet clean (see
 Clock tree).
 
 
@@ -907,10 +906,12 @@ Clock tree
 The clock enters at the northeast corner. A trunk runs about 98 um down the east
 end to the middle channel and about 366 um west along it to the middle of the
 tile columns. The spine is a balanced tree along the middle channel on M6, at
-triple width (96 nm) and double spacing. The kit's rule M6.W.3 forbids an M6
-piece shorter than 641 nm whose width is an even multiple of the 32 nm minimum,
-and the double-width spine of release 1.3's release run broke it on one 0.592
-um jog (run record *Release 1.3*). Its root drives two branches to the middle of each
+double width (64 nm) and double spacing. That width is not in M6's width table
+(32, 160, 288, 416 and 544 nm), and the kit's rule M6.W.3 flags it on M6 pieces
+shorter than 641 nm: the spine of release 1.3's release run breaks it on one
+0.592 um jog (run record *Release 1.3*). A spine at 96 nm is not in the table
+either (run record *Engine clock spine at triple width*); the next legal width
+is 160 nm, at 72 nm of spacing. Its root drives two branches to the middle of each
 half, each of those drives two branches to the middle of each pair of columns,
 and each of those drives one tap a column. Mirrored branches have equal wire and
 equal stages, so the tile clock pins match at every corner. Each tap drives the

@@ -378,6 +378,15 @@ corner named. A dash means that the stage reached does not give the figure.
      - 0
      - 0 in the release run's 304 windows; 2 in seed 3
      - 3,597 um2 of engine cells and spares, no spare used
+   * - Engine, clock spine at triple width
+     - engine
+     - GDS on release 1.3's tile, spine M6 at 96 nm (slack from the final stage's extraction); sign-off failed routing (one M6 spacing miss) and static IR on VSS (4.03%)
+     - +30.9
+     - 0
+     - +4.4 (FF)
+     - 0
+     - 1 M6 spacing miss (routing check)
+     - hold buffers 6.51% of cell area
 
 Records:
 

@@ -3,18 +3,21 @@ Engine clock spine at triple width
 
 Release 1.3's release run (run record *Release 1.3*) routed the engine's clock
 spine on M6 at double width (64 nm), and a later DRC draw found two markers of
-the kit's rule M6.W.3 on one 0.592 um jog of the spine. Commit e06895d routes
+the kit's rule M6.W.3 on one 0.592 um jog of the spine. Commit e06895d routed
 the spine's M6 at triple width (96 nm), an odd multiple of the 32 nm minimum,
-and keeps the tree's wire estimate at double width. This record covers one
+and kept the tree's wire estimate at double width. This record covers one
 engine built with it in the working build (``build/`` of the main checkout),
 from the clock tree stage on, on release 1.3's tile, with four threads for the
 stages and eight for the pinned routing stage.
 
-Result: the spine no longer breaks M6.W.3, but the new layout fails sign-off's
-static IR check on VSS (4.03% against 2%) in the south strip under tile
-``u_tile_r1_c7``, where the ECO rounds put hundreds of hold buffers. That
-layout is not recorded, ``runs/signoff.csv`` keeps the release run's figures,
-and a ``make signoff`` of this commit fails until the cause is fixed.
+Result: the spine no longer breaks M6.W.3, but the new layout fails two
+sign-off checks: routing (one M6 spacing miss between two spine nets) and
+static IR on VSS (4.03% against 2%) in the south strip under tile
+``u_tile_r1_c7``, where the ECO rounds put hundreds of hold buffers. M6's width
+table in the kit's LEF lists neither 64 nm nor 96 nm. The layout is not
+recorded, ``runs/signoff.csv`` keeps the release run's figures, and the flow
+went back to 64 nm, the release run's layout, with the fault noted in the
+clock tree stage.
 
 Build
 -----
@@ -99,12 +102,37 @@ them. The rail at 2.7 um is then fed along M1 and M2 from the vertical
 channels, tens of micrometres away. The north strip's rail next to row 0 has
 the same halo; it was not examined.
 
+Routing
+-------
+
+Sign-off's routing check failed on one M6 spacing miss between two spine nets:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 1071 s
+           fail rules/Metal_Spacing/M6: 1 in build/signoff/sme_engine/routing/violations.txt: clock_control_repeater_1_out and clock_node_west_east_out at 258.516 100.240 um
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+
+The kit's LEF gives M6 a width table and a spacing table:
+
+.. code-block:: text
+
+   PROPERTY LEF58_WIDTHTABLE " WIDTHTABLE 0.032 0.16 0.288 0.416 0.544 ; " ;
+   SPACINGTABLE PARALLELRUNLENGTH 0.0 WIDTH 0.0 0.032 WIDTH 0.033 0.072 ;
+
+So a wire wider than 33 nm needs 72 nm of space, more than the rule's 64 nm,
+and the legal widths above the minimum start at 160 nm. The detailed router
+reported no violation on either, and neither the double-width spine nor this
+one is a width of the table.
+
 Next
 ----
 
+- Route the spine's M6 at 160 nm with at least 72 nm of spacing, or at the
+  minimum width, and weigh the spine's delay and the middle channel's room at
+  global route first.
 - Feed the strips' rails next to the tile rows (a grid halo that lets the M5
   straps reach them, or straps of their own), or keep the ECO's cells off the
-  rows whose rail no strap reaches, then build the engine again from the stage
-  that changes.
+  rows whose rail no strap reaches.
 - Record the new layout's sign-off, then run ``make signoff`` of one commit
   from a clean checkout.

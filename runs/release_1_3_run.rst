@@ -331,13 +331,15 @@ run repeats).
 Open
 ----
 
-- The engine breaks M6.W.3 at one clock spine jog. The engine's clock tree
-  stage now routes the spine's M6 at triple width (96 nm, an odd multiple),
-  which the rule allows at any length. The first engine built with it is clear
-  of M6.W.3 but fails static IR on a rail of the south strip (run record
-  *Engine clock spine at triple width*). A layout that passes, its recorded
-  sign-off and a new ``make signoff`` of one commit from a clean checkout are
-  needed before release 1.3 is clean.
+- The engine breaks M6.W.3 at one clock spine jog. M6's width table in the
+  kit's LEF (``LEF58_WIDTHTABLE 0.032 0.16 0.288 0.416 0.544``) does not list
+  64 nm. An engine built with the spine at 96 nm is clear of M6.W.3, but 96 nm
+  is not in the table either, and that layout fails sign-off's routing and
+  static IR checks (run record *Engine clock spine at triple width*). The flow
+  keeps 64 nm, so it still builds this run's layout. A spine at a width of the
+  table (160 nm, with the LEF's 72 nm spacing for wires wider than 33 nm), its
+  recorded sign-off and a new ``make signoff`` of one commit from a clean
+  checkout are needed before release 1.3 is clean.
 - Only 841 of the engine's 1,520 windows and 74 of the tile's 80 have been
   drawn. The scan of the whole GDS for this one rule covers the rest for
   M6.W.3 alone.

@@ -1,8 +1,7 @@
 # sme_engine clock tree plan
 
 # Estimate clock wires as M6 at double width, half the resistance of a
-# plain M6 wire, as the trial tree measured it. The spine is routed at triple
-# width (cts.tcl), so the estimate is a little slow on the spine's wires.
+# plain M6 wire, as the spine is routed and as the trial tree measured it
 set rc_file [open $platform_dir/setRC.tcl]
 regexp {layer M6 -resistance (\S+) -capacitance (\S+)} [read $rc_file] -> m6_resistance m6_capacitance
 close $rc_file

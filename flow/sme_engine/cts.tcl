@@ -24,16 +24,16 @@ set turn_buffer BUFx12f_ASAP7_75t_L
 # Clock wire estimate and tree plan
 source [file join [file dirname [info script]] clock_plan.tcl]
 
-# Spine on M6 at triple width, and on M5 and M6 at double spacing
+# Spine on M6 at double width, and on M5 and M6 at double spacing
 # M5 keeps its default width, because the layer takes only rectangles, and
 # a double-width M5 wire that ends on a via stack left 144 RECTONLY
-# violations at the tree's buffers after detailed routing. M6 takes an odd
-# multiple of its 32 nm minimum: the kit's deck flags an M6 piece shorter
-# than 641 nm whose width is an even multiple (M6.W.3), and a 0.592 um jog
-# of the double-width spine between two M5 vias broke it in release 1.3's
-# first engine. The tree's wire estimate stays at double width
-# (clock_plan.tcl), a little slower than the spine as routed.
-create_ndr -name clock_spine -width {M6 0.096} -spacing {M5 0.048 M6 0.064}
+# violations at the tree's buffers after detailed routing.
+# Known fault: 64 nm is not in M6's width table (LEF58_WIDTHTABLE 0.032 0.16
+# 0.288 ...), and the kit's deck flags it on M6 pieces shorter than 641 nm
+# (M6.W.3), as on one 0.592 um jog of release 1.3's spine. A spine at 96 nm
+# fixed that jog but is not in the table either, and broke the LEF's spacing
+# of 72 nm for wires wider than 33 nm. The next legal width is 160 nm.
+create_ndr -name clock_spine -width {M6 0.064} -spacing {M5 0.048 M6 0.064}
 
 # Swap the core clock gates for the strongest SLVT gate
 # The RVT gate of the wrapper is the slowest stage of each gated branch.
@@ -411,8 +411,8 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 
 # Repair setup at both corners
-# Hold waits for global routes. This stage estimates every clock wire as
-# double-width M6, and the column's short nets, routed on M5 to M7
+# Hold waits for global routes. This stage estimates every clock wire as the
+# spine's double-width M6, and the column's short nets, routed on M5 to M7
 # from the cells' M1 pins, come out 20 to 35 ps later on global routes. Hold
 # repair here answered misses that the global routes no longer showed: at FF
 # the column sat 8 ps before the tiles' registers, so 1,411 of 2,298 hold

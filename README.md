@@ -6,7 +6,7 @@ Juneberry-SME is a balanced-sparsity INT8 matrix-vector engine for batch-one LLM
 
 Release 1.3 lowers the engine's power on its sustained workload, with the RTL, ports, outline, pins and clock of release 1.2. A breakdown of release 1.2's sign-off power found a third of each tile's power in its clock tree, where the tree builder had put one BUFx16f on every eight registers (run record *Release 1.3 power breakdown*). The tile's clock tree stage now drives equal groups of at most 24 registers from BUFx4f leaf buffers, with small pads that balance the leaves on global route estimates. The engine is built again from the same RTL, with STATUS.sat synthesized like any other logic and two spare flops on `pclk` beside the APB registers.
 
-Release 1.3 ran its release run on commit 31f2e9d: one `make signoff` from a clean checkout gave SIGNOFF PASS at both levels, with 177.3 mW on the workload at TT against release 1.2's 228.0 mW (-22.2%), under the goal of 205.0 mW, and every other bar of release 1.2 met in that run (run record *Release 1.3*). After it, four further DRC draws of the same engine layout found two markers of the kit's rule M6.W.3 in one window that the release run did not draw: a 0.592 um jog of the engine's clock spine, routed at double width, an even multiple of M6's minimum width. So release 1.3's layout is not DRC clean, and release 1.3 is not a clean release. The engine's clock tree stage now routes the spine at triple width; that change needs its own recorded sign-off and a new release run, and until then release 1.2 stays the last clean release. The figures below are those of the release run of 31f2e9d.
+Release 1.3 ran its release run on commit 31f2e9d: one `make signoff` from a clean checkout gave SIGNOFF PASS at both levels, with 177.3 mW on the workload at TT against release 1.2's 228.0 mW (-22.2%), under the goal of 205.0 mW, and every other bar of release 1.2 met in that run (run record *Release 1.3*). After it, four further DRC draws of the same engine layout found two markers of the kit's rule M6.W.3 in one window that the release run did not draw: a 0.592 um jog of the engine's clock spine, routed at double width, an even multiple of M6's minimum width. So release 1.3's layout is not DRC clean, and release 1.3 is not a clean release; release 1.2 stays the last clean release. 64 nm is not in M6's width table, and a spine at 96 nm, tried after the run, is not either and failed sign-off's routing and IR checks, so the flow still builds the release run's layout. The figures below are those of the release run of 31f2e9d.
 
 Release 1.2, the previous release, stands on commit ac77f63 and stays buildable from it: STATUS.sat as a metal-only change on release 1.1's layout, signed off by one `make signoff` from a clean checkout (run record *Release 1.2*). Release 1.1 stands on commit a42ee67 and release 1.0 on 7106cc6. Their figures are in their run records in [runs/](runs/README.rst).
 
@@ -48,7 +48,7 @@ Closed in release 1.3, in its release run of 31f2e9d: the power breakdown of rel
 
 Open and known weaknesses:
 
-- Release 1.3's engine breaks the kit's rule M6.W.3 at one place: a 0.592 um jog of the clock net `clock_node_east_west_out` in the middle channel, routed at the spine's double width (64 nm), which the rule forbids on M6 pieces shorter than 641 nm. Seed 3 of the further DRC draws found it; the release run's default windows did not take it (run record *Release 1.3*). The engine's clock tree stage now routes the spine's M6 at triple width (96 nm, commit e06895d). An engine built with it has no such piece left, but its ECO rounds put 1,466 hold buffers where the release run put 636, hundreds of them on the VSS rail at y = 2.7 um in the south strip below `u_tile_r1_c7`, which no M5 strap reaches, and sign-off's static IR check fails there (4.03% on VSS against 2%; run record *Engine clock spine at triple width*). So a `make signoff` of the current main fails until the strips' rails next to the tile rows are fed or kept free of ECO cells, and `runs/signoff.csv` keeps the release run's figures. Then the new layout needs its recorded sign-off and a new release run before release 1.3 is clean.
+- Release 1.3's engine breaks the kit's rule M6.W.3 at one place: a 0.592 um jog of the clock net `clock_node_east_west_out` in the middle channel, routed at the spine's double width (64 nm), which the rule forbids on M6 pieces shorter than 641 nm. Seed 3 of the further DRC draws found it; the release run's default windows did not take it (run record *Release 1.3*). M6's width table in the kit's LEF lists 32, 160, 288, 416 and 544 nm, so the spine's 64 nm is not a legal width. An engine built with the spine at 96 nm (commit e06895d, run record *Engine clock spine at triple width*) has no such piece left, but 96 nm is not in the table either: sign-off's routing check found one M6 spacing miss between two spine nets (the LEF asks 72 nm beside wires wider than 33 nm; the rule gave 64), and its ECO rounds put 1,466 hold buffers where the release run put 636, hundreds of them on the VSS rail at y = 2.7 um in the south strip below `u_tile_r1_c7`, which no M5 strap reaches, so static IR failed there (4.03% on VSS against 2%). The flow is back at 64 nm and builds the release run's layout, `runs/signoff.csv` keeps the release run's figures, and the fault is noted in the clock tree stage. A spine at 160 nm with 72 nm of spacing, a fed rail beside the tile rows, its recorded sign-off and a new release run are needed before release 1.3 is clean.
 - The tile's clock latency at SS now reaches down to 129.4 ps against the floor of 120 ps (146.9 ps in release 1.2), and the block skew is 83.0 ps against the limit of 100 ps (65.9 ps). After routing, the tile's leaves spread over 25.0 ps, where the pads had matched them within 19 ps on global route estimates, and the tile's registers sit 12 ps earlier on average.
 - The clock transition at the tile's registers reads 45.2 ps at TT against sign-off's limit of 60 ps (21.0 ps with the old tree), because each BUFx4f leaf drives up to 24 registers.
 - DRC draws cover 841 of the engine's 1,520 windows over five draws and 74 of the tile's 80 over six. The tile's six bottom-row windows at columns 0 and 3 to 7 were drawn by none of its draws.
