@@ -121,7 +121,9 @@ The kit's LEF gives M6 a width table and a spacing table:
    SPACINGTABLE PARALLELRUNLENGTH 0.0 WIDTH 0.0 0.032 WIDTH 0.033 0.072 ;
 
 So a wire wider than 33 nm needs 72 nm of space, more than the rule's 64 nm,
-and the legal widths above the minimum start at 160 nm. The detailed router
+and the legal widths above the minimum start at 160 nm. The double-width spine
+of the release run had the same 64 nm of spacing; its sign-off's routing check
+found no pair that close. The detailed router
 reported no violation on either, and neither the double-width spine nor this
 one is a width of the table.
 
