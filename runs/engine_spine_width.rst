@@ -102,6 +102,15 @@ them. The rail at 2.7 um is then fed along M1 and M2 from the vertical
 channels, tens of micrometres away. The north strip's rail next to row 0 has
 the same halo; it was not examined.
 
+Flat timing (``make flat-timing`` in ``make own-checks`` on this layout) met
+both modes:
+
+.. code-block:: text
+
+   flat check: func  SS setup wns    31.28 tns       0.00  hold wns    12.21 tns       0.00
+   flat check: func  FF setup wns   264.49 tns       0.00  hold wns     4.36 tns       0.00
+   flat check: PASS
+
 Routing
 -------
 
@@ -126,6 +135,16 @@ of the release run had the same 64 nm of spacing; its sign-off's routing check
 found no pair that close. The detailed router
 reported no violation on either, and neither the double-width spine nor this
 one is a width of the table.
+
+The whole run's verdict, with DRC on the default 304 windows clean:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2670 s
+   SIGNOFF FAIL sme_engine (not signed off): 27 passed; failed: routing, ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+The run wrote this layout's figures to ``runs/signoff.csv``; that change was
+not kept.
 
 Next
 ----
