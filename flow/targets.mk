@@ -56,10 +56,12 @@ check-shares:
 	SHARES_LEVEL=sme_tile openroad -no_init -exit flow/common/shares.tcl
 	SHARES_LEVEL=sme_engine openroad -no_init -exit flow/common/shares.tcl
 
-# Swap a third of the tile's cells to SLVT in a copy, and add ECO hold
-# buffers to 10% of the engine's cell area in another, with spare buffers
-# put to use on hold paths, and expect the check to fail on each and to
-# count the used spares as hold buffers
+# Swap a third of the tile's cells to SLVT in a copy, add port hold
+# buffers to 10% of the tile's cell area in a second, and add ECO hold
+# buffers to 10% of the engine's cell area in a third, with spare buffers
+# put to use on hold paths, and expect the check to fail on each, on the
+# hold share for the added buffers, and to count the used spares as hold
+# buffers
 check-shares-fault:
 	mkdir -p build/shares_fault
 	SHARES_SOURCE=build/sme_tile/final.odb SHARES_DATABASE=build/shares_fault/sme_tile.odb openroad -no_init -exit tests/cases/shares_fault.tcl
@@ -68,6 +70,15 @@ check-shares-fault:
 	else \
 	  echo "shares fault: the check failed as expected"; \
 	fi
+	SHARES_HOLD_PREFIX=port_hold SHARES_HOLD_SPARES=0 SHARES_SOURCE=build/sme_tile/final.odb \
+	  SHARES_DATABASE=build/shares_fault/sme_tile_port_hold.odb openroad -no_init -exit tests/cases/shares_hold_fault.tcl
+	if SHARES_LEVEL=sme_tile SHARES_DATABASE=build/shares_fault/sme_tile_port_hold.odb openroad -no_init -exit flow/common/shares.tcl \
+	  > build/shares_fault/sme_tile_port_hold.log 2>&1; then \
+	  cat build/shares_fault/sme_tile_port_hold.log; echo "shares fault: the check passed a tile copy with added port hold buffers"; exit 1; \
+	fi
+	grep -q '^FAIL sme_tile hold buffers' build/shares_fault/sme_tile_port_hold.log \
+	  || { cat build/shares_fault/sme_tile_port_hold.log; echo "shares fault: the check does not fail on the port hold buffers"; exit 1; }
+	grep '^FAIL' build/shares_fault/sme_tile_port_hold.log
 	SHARES_SOURCE=build/sme_engine/final.odb SHARES_DATABASE=build/shares_fault/sme_engine.odb openroad -no_init -exit tests/cases/shares_hold_fault.tcl
 	if SHARES_LEVEL=sme_engine SHARES_DATABASE=build/shares_fault/sme_engine.odb openroad -no_init -exit flow/common/shares.tcl \
 	  > build/shares_fault/sme_engine.log 2>&1; then \

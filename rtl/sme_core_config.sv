@@ -23,6 +23,7 @@ module sme_core_config (
 );
 
   logic        req_sync;
+  logic        armed;
   logic        ack;
   logic        copy;
   logic        seq;
@@ -50,7 +51,19 @@ module sme_core_config (
     .data_out (req_sync)
   );
 
-  assign copy = req_sync & ~ack & ~reset;
+  // A request is copied only once it has been seen low since the core reset
+  // ended. A request still high at the end of the reset belongs to a send
+  // that the reset cut off: it is acknowledged without a copy, and the APB
+  // side then sends the latest configuration again.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      armed <= 1'b0;
+    end else if (~req_sync) begin
+      armed <= 1'b1;
+    end
+  end
+
+  assign copy = req_sync & armed & ~ack & ~reset;
 
   always_ff @(posedge clk) begin
     if (reset) begin

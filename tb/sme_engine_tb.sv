@@ -1586,6 +1586,46 @@ module sme_engine_tb;
     rst_n = 1'b1;
     wait_passes(2, 3000);
     drain_engine(5000);
+
+    note("core reset while CTRL = 1 crosses, CTRL = 0 written during the reset");
+    reset_during_send(1'b1);
+    note("core reset while CTRL = 1 crosses, RQ_SCALE changed during the reset");
+    reset_during_send(1'b0);
+  endtask
+
+  // A send in flight when the core reset begins is lost, so only the values
+  // written during the reset may reach the core after it
+  task automatic reset_during_send(bit stop);
+    int started;
+    configure(64, 900, 22);
+    window_mode = 1;
+    ready_mode = 0;
+    wait_cycles(20);
+    enable_engine();
+    assert_core_reset(0.4);
+    #40.0;
+    write_register(REG_CTRL, 32'h0, 1'b0);
+    if (!stop) begin
+      write_register(REG_RQ_SCALE, 32'd1800, 1'b0);
+      write_register(REG_CTRL, 32'h1, 1'b0);
+    end
+    if (rst_n !== 1'b0) begin
+      stop_run("the writes did not fall inside the core reset");
+    end
+    #20.0;
+    @(posedge clk);
+    #(0.61 * period_ns);
+    rst_n = 1'b1;
+    started = passes_started;
+    if (stop) begin
+      wait_cycles(500);
+      if (passes_started != started) begin
+        fail("a pass started after a core reset during which CTRL = 0 was written");
+      end
+      enable_engine();
+    end
+    wait_passes(2, 3000);
+    drain_engine(5000);
   endtask
 
   task automatic run_apb_reset();

@@ -124,8 +124,10 @@ foreach inst [$block getInsts] {
     incr slvt
   }
 
-  # Hold repair names its buffers hold<number>, the ECO stages hold_eco<number>
-  if {$use eq "hold" || [regexp {(^|/)hold(_eco)?[0-9]+$} [$inst getName]]} {
+  # Hold repair names its buffers hold<number>, the ECO stages
+  # hold_eco<number>, and the tile's clock tree stage its delay buffers
+  # ahead of the port buffers port_hold<number>
+  if {$use eq "hold" || [regexp {(^|/)(port_)?hold(_eco)?[0-9]+$} [$inst getName]]} {
     incr hold_cells
     set hold_area [expr {$hold_area + $cell_area}]
   }

@@ -1,9 +1,17 @@
 # Damage a copy for the hold buffer share check
 
-# Put a chain of BUFx2 cells named as ECO hold buffers behind each ECO hold
-# buffer, with as many in each chain as makes the added cells alone 10% of
-# the cell area, so that a check that counts them fails, and put spare
-# buffers to use on hold paths
+# Put a chain of BUFx2 cells named as hold buffers of one kind behind each
+# hold buffer of that kind, with as many in each chain as makes the added
+# cells alone 10% of the cell area, so that a check that counts them fails.
+# SHARES_HOLD_PREFIX names the kind: hold_eco (the engine's ECO hold
+# buffers, the default) or port_hold (the tile's delay buffers ahead of its
+# port buffers). With SHARES_HOLD_SPARES 1 (the default) free spare buffers
+# are also put to use on hold paths.
+set prefix [expr {[info exists ::env(SHARES_HOLD_PREFIX)] ? $::env(SHARES_HOLD_PREFIX) : "hold_eco"}]
+set use_spares [expr {[info exists ::env(SHARES_HOLD_SPARES)] ? $::env(SHARES_HOLD_SPARES) : 1}]
+if {$prefix ni {hold_eco port_hold}} {
+  error "fault: unknown hold buffer kind '$prefix', expected hold_eco or port_hold"
+}
 read_db $::env(SHARES_SOURCE)
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -17,15 +25,15 @@ foreach inst [$block getInsts] {
   if {![$cell isBlock] && ![regexp {^(TAPCELL|FILLER|DECAP)} [$cell getName]]} {
     set area [expr {$area + [$cell getWidth] * [$cell getHeight] / double($micron) ** 2}]
   }
-  if {[regexp {^hold_eco[0-9]+$} [$inst getName]]} {
+  if {[regexp "^${prefix}\[0-9\]+\$" [$inst getName]]} {
     lappend originals $inst
   }
 }
 if {[llength $originals] == 0} {
-  error "fault: the engine has no ECO hold buffer"
+  error "fault: the database has no hold buffer named ${prefix}<number>"
 }
 set chain [expr {int(ceil(0.1 * $area / (0.9 * $buffer_area * [llength $originals])))}]
-puts "fault: [llength $originals] ECO hold buffers, $chain more behind each, in [format %.1f $area] um2 of cells"
+puts "fault: [llength $originals] $prefix buffers, $chain more behind each, in [format %.1f $area] um2 of cells"
 set added 0
 foreach source $originals {
   for {set link 0} {$link < $chain} {incr link} {
@@ -38,8 +46,8 @@ foreach source $originals {
       }
     }
     set index [expr {900000 + $added}]
-    set buffer [odb::dbInst_create $block $master hold_eco$index]
-    set out [odb::dbNet_create $block hold_eco_fault_net$index]
+    set buffer [odb::dbInst_create $block $master $prefix$index]
+    set out [odb::dbNet_create $block ${prefix}_fault_net$index]
     foreach iterm $loads {
       $iterm disconnect
       $iterm connect $out
@@ -52,6 +60,10 @@ foreach source $originals {
   }
 }
 puts "fault: added $added hold buffers"
+if {!$use_spares} {
+  write_db $::env(SHARES_DATABASE)
+  exit 0
+}
 
 # Put free spare buffers in front of the first ECO hold buffers, as a metal
 # fix delays a short path, so that the check must count them as hold buffers
