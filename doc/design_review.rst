@@ -192,8 +192,8 @@ release 1.2.
        PASS_COUNT, because the first report after the reset only sets a
        baseline.
      - Minor
-     - The interface states that such a pass, within 200 ns before ``rst_n``
-       falls, may or may not be counted.
+     - The interface states that such a pass, from 200 ns before ``rst_n``
+       falls until the internal core reset begins, may or may not be counted.
      - Bench run reset_min
    * - T1
      - One BUFx4 driving all eight turn-around flops, 17 to 85 um away, gave their

@@ -205,7 +205,9 @@ Result stream
 A result beat is transferred in every ``clk`` cycle in which ``res_valid`` and
 ``res_ready`` are both high. Once ``res_valid`` is high, it stays high and
 ``res_data`` and ``res_last`` stay unchanged until the beat is taken, unless a
-core reset begins. A pass gives 56 beats, in the order of the passes.
+core reset begins. A pass gives 56 beats, in the order of the passes. While
+beats wait in the FIFO, the next one is offered in the cycle after each
+handshake.
 
 .. list-table:: Beat n of a pass (n = 0 to 55)
    :header-rows: 1
@@ -267,8 +269,8 @@ APB access
 The APB port follows APB3 with byte addresses in ``paddr``. Every access has one
 wait state. After the setup cycle, ``pready`` is low in the first access cycle and
 high in the second. ``prdata`` and ``pslverr`` are valid while ``pready`` is high.
-A read returns the value that the register holds in the first access cycle. A
-write takes effect at the end of the cycle in which ``pready`` is high, so a later
+A read returns the value that the register holds in the first access cycle, and
+a write's ``pslverr`` conditions are taken in that cycle too. A write takes effect at the end of the cycle in which ``pready`` is high, so a later
 read sees it. A write with ``pslverr`` changes nothing.
 
 An address with ``paddr[1:0]`` not zero, or an offset not listed below, is
@@ -324,6 +326,8 @@ PASS_LEN, RQ_SCALE and RQ_SHIFT. Each accepted write to one of them sends the
 whole set across, and so do the end of an APB reset and the end of a core reset
 as seen in STATUS.core_reset. The core ends with the latest values even when
 several writes follow each other. The core applies enable as soon as it arrives.
+A send that no reset interrupts reaches the core at most 200 ns after the write
+or reset end that makes it.
 It loads PASS_LEN, RQ_SCALE and RQ_SHIFT only while no pass is in flight, and
 starts no pass until they are loaded. A cleared enable stops new passes but
 never a pass that has started.
@@ -375,7 +379,9 @@ After a write of CTRL = 0, idle therefore stays 0 until the core has taken the
 cleared enable and then reported no pass in flight, which covers a pass that
 started just before the enable arrived. From then on you can write PASS_LEN,
 RQ_SCALE and RQ_SHIFT back to back. Idle also stays 0 while results wait for
-``res_ready``, since their pass is still in flight.
+``res_ready``, since their pass is still in flight. Once the engine is stopped,
+idle rises at most 1 us after the latest of the last configuration write, the
+completion of the last pass and the end of either reset.
 
 Pass count and alignment error
 ------------------------------
@@ -385,10 +391,10 @@ side, which adds them to PASS_COUNT and sets STATUS.align_err. Both lag the resu
 port by at most 200 ns. A core reset clears neither. A write of 1 to bit [2] of
 STATUS clears align_err.
 
-Around resets the count is free. A pass that completes in the
-200 ns before ``rst_n`` falls, or while ``presetn`` is low, or in the first 200 ns
-after ``presetn`` rises, may or may not be counted, and may or may not set
-align_err or sat.
+Around resets the count is free. A pass that completes from 200 ns before
+``rst_n`` falls until the internal core reset begins, or from 200 ns before
+``presetn`` falls until 200 ns after it rises, may or may not be counted, and may
+or may not set align_err or sat.
 
 Saturation
 ----------
