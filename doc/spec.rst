@@ -391,7 +391,10 @@ power-up (the configuration registers, for example) would leave reset unknown.
 
 Each domain can be reset alone. A core reset clears the whole core domain and the
 core's copy of the configuration, and the APB side sends the whole configuration
-again when it sees the core leave reset. An APB reset clears the registers, and
+again when it sees the core leave reset. The core copies a configuration request
+only once it has seen the request low since its reset ended: a request still high
+then belongs to a send that the reset cut off, which the core acknowledges without
+a copy, so only a send made after the reset reaches the core. An APB reset clears the registers, and
 the core keeps the settings of passes in flight until they finish. What each port
 does, and what is discarded, is given in Interface, Resets.
 
