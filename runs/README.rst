@@ -387,6 +387,24 @@ corner named. A dash means that the stage reached does not give the figure.
      - 0
      - 1 M6 spacing miss (routing check)
      - hold buffers 6.51% of cell area
+   * - Release 1.4 release run, tile
+     - tile
+     - GDS, release run: one ``make signoff`` of d9c3c59 in a clean clone (slack from sign-off), release 1.3's layout DEF for DEF
+     - +9.3
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0
+     - 3,645 um2, 54%
+   * - Release 1.4 release run, engine
+     - engine
+     - GDS, release run: one ``make signoff`` of d9c3c59 in a clean clone (slack from sign-off), laid out again from the mended RTL, 177.3 mW
+     - +21.1
+     - 0
+     - +3.5 (FF)
+     - 0
+     - 0 in the release run's 304 windows and in the further draws
+     - 3,580 um2 of engine cells and spares, no spare used
 
 Records:
 
@@ -410,6 +428,7 @@ Records:
 - *Release 1.3 working build* (release_1_3_working.rst): the tile's leaf clock tree and its pads, the tile ECO's port delay swaps, the engine built from the current RTL with ``pclk`` spare flops, and the recorded sign-off of both levels against the power goal.
 - *Release 1.3* (release_1_3_run.rst): the release run of commit 31f2e9d, one ``make signoff`` from a clean checkout, its layouts against the working build, four further DRC draws of the engine with the M6.W.3 markers that one of them found, and what changed from release 1.2.
 - *Engine clock spine at triple width* (engine_spine_width.rst): the engine built again with its spine's M6 at triple width against M6.W.3, its ECO rounds, and the static IR miss on the south strip's rail that no M5 strap reaches.
+- *Release 1.4* (release_1_4_run.rst): the release run of commit d9c3c59, one ``make signoff`` from a clean checkout, with the configuration crossing mended at a core reset and the share check counting port hold buffers; the engine's recorded sign-off, its further DRC draws and what changed from release 1.3.
 - *Tile power at placement* (tile_placed_power.rst): the tile's power on the workload from a placed, clock tree or routed database, calibrated on release 1.2 against sign-off.
 
 Pictures of the placed and routed tile and engine are in img/.
