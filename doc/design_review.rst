@@ -17,7 +17,9 @@ change that adds STATUS.sat. Release 1.2 (commit ac77f63) holds their fixes, and
 its release run (run record *Release 1.2*) ran and passed the checks that the
 last column names. Release 1.3 builds the engine from its RTL again and has no
 patch stage or frozen check, so rows M1, M2 and M5 stand as the record of
-release 1.2.
+release 1.2. Rows R28 and R29 were found on release 1.3. Release 1.4 (commit
+d9c3c59) holds their fixes, and its release run (run record *Release 1.4*) ran
+and passed the checks that the last column names.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -450,6 +452,32 @@ release 1.3 working build.
        spine at 96 nm cleared the jog but is not in the table either, broke
        the LEF's 72 nm spacing for wide wires, and its ECO crowded a strip
        rail into an IR miss (run record *Engine clock spine at triple
-       width*). The flow keeps 64 nm, the released layout, until a spine at
-       160 nm and 72 nm of spacing is built and signed off.
+       width*). The flow keeps 64 nm until a spine at 160 nm and 72 nm of
+       spacing is built and signed off. Release 1.4's engine, laid out again,
+       has no M6 piece of the spine shorter than 641 nm, and its DRC draws
+       found no marker (run record *Release 1.4*).
      - DRC runs with ``--seed``, run record *Release 1.3*
+   * - R28
+     - A core reset that began while a configuration send was in flight left
+       the APB side's request high through the reset, and the core copied it
+       in the first cycle after the reset with its old contents: after CTRL
+       = 0 was written during the reset a pass still started, and a scale
+       written during the reset was not used by the first pass.
+     - Serious
+     - Closed. The core copies a request only once it has seen it low since
+       its reset ended, and acknowledges a request held over the reset
+       without a copy (the specification, Resets). The status handshake has
+       no such case: after a core reset the core waits for the acknowledge to
+       fall before it loads a snapshot, and after an APB reset the APB side
+       captures a snapshot that the core still holds stable.
+     - Bench run core_reset
+   * - R29
+     - The share check counted an instance as a hold buffer only by the names
+       hold<number> and hold_eco<number>, so the tile's delay buffers ahead of
+       its port buffers (port_hold<number>, 565 of them, 41.2 um2) counted as
+       logic and the tile's hold share read 3.29% instead of 4.42%.
+     - Minor
+     - Closed. The check counts port_hold<number> as hold buffers, and its
+       fault run fails a tile copy with port hold buffers added to 10% of the
+       cell area.
+     - ``make check-shares`` and ``make check-shares-fault``

@@ -19,17 +19,22 @@ Release 1.2 metal change). Its scan chains and engine timing figures are given
 from its release run (one ``make signoff`` of commit ac77f63 from a clean
 checkout, run record *Release 1.2*).
 
-Release 1.3, the current release, lowers the engine's power (the specification,
-Power). It builds release 1.2's RTL again in the base layers of both levels
-with a new tile clock tree, and keeps release 1.2's outline, pins and port
-behaviour (``make check-pins`` holds both abstracts to release 1.2's). Its
-figures come from its release run (one ``make signoff`` of commit 31f2e9d from
-a clean checkout, run record *Release 1.3*), whose layouts are the working
-build's (run record *Release 1.3 working build*). A DRC draw after that run
-found two markers of the kit's rule M6.W.3 on one short jog of the engine's
-clock spine in the middle channel, so that layout is not yet clean (see the
-README). The engine timing figures quoted below from earlier releases were not
-read again on release 1.3.
+Release 1.3 lowers the engine's power (the specification, Power). It builds
+release 1.2's RTL again in the base layers of both levels with a new tile clock
+tree, and keeps release 1.2's outline, pins and port behaviour (``make
+check-pins`` holds both abstracts to release 1.2's). Its figures come from its
+release run (one ``make signoff`` of commit 31f2e9d from a clean checkout, run
+record *Release 1.3*). A DRC draw after that run found two markers of the kit's
+rule M6.W.3 on one short jog of the engine's clock spine in the middle channel.
+
+Release 1.4, the current release, mends the configuration crossing at a core
+reset: a configuration send that a core reset cuts off no longer reaches the
+core after the reset (the specification, Resets). Only that case changes at the
+ports; the outline and pins are release 1.2's. The tile's layout is release
+1.3's and the engine is laid out again. Its figures come from its release run
+(one ``make signoff`` of commit d9c3c59 from a clean checkout, run record
+*Release 1.4*). The engine timing figures quoted below from earlier releases
+were not read again on releases 1.3 and 1.4.
 
 
 Hand-off views
@@ -290,9 +295,9 @@ average. Clock your registers at the mean of each corner. The engine's 450
 ``clk`` port registers lie within 24.2 ps of that mean at SS (20.9 ps at TT,
 19.3 ps at FF), and its 69 ``pclk`` port registers within 7.9 ps, against the
 50 ps limit of sign-off on ``clk`` (engine sign-off clocks check on the release
-1.0 layout). Release 1.3 builds the engine's tree again on the new tile, so
-take its latency from the headers of its own hand-off SDCs, which the run record
-*Release 1.3 working build* quotes.
+1.0 layout). Releases 1.3 and 1.4 build the engine's tree again on the new tile,
+so take its latency from the headers of the release's own hand-off SDCs, which
+the run record *Release 1.3 working build* quotes for release 1.3.
 
 Match the latency at every corner, not only at SS. The engine's latency falls by
 a third from SS to FF, and a tree of yours that reaches it with cells in one
@@ -524,8 +529,8 @@ above. Keep the static drop of your grid at the engine's M9 straps within 1.62%
 on VDD (11.3 mV) and 1.67% on VSS (11.7 mV). The engine draws 228.05 mW at TT on
 the sustained workload, 220.26 mW of it in the 16 tiles, each counted with the
 13.77 mW of the tile's own run (engine sign-off power check on release 1.0).
-Release 1.3 lowers the tile's power, and the run record *Release 1.3 working
-build* gives the engine's figure.
+Release 1.3 lowers the tile's power, and the run records *Release 1.3* and
+*Release 1.4* give the engine's figure (177.3 mW in both).
 
 
 Scan and modes
@@ -566,8 +571,8 @@ on ``clk`` and chain 10 on ``pclk``, both at 100 MHz with ``scan_en`` high.
 The lengths are counted through every chain by the scan shift simulation
 (``make sim-scan``) on the final engine of release 1.2 (its release run). Release
 1.2 added seven flops to chain 9 and one to chain 10. Release 1.3 stitches the
-control column's chains 8 to 10 again from synthesis, and the run record
-*Release 1.3 working build* gives their lengths. A full load of the longest
+control column's chains 8 to 10 again from synthesis, and the run records
+*Release 1.3 working build* and *Release 1.4* give their lengths. A full load of the longest
 chain takes 6,497 shift cycles, or 65.0 us at 100 MHz. In ``shift`` the
 scan ports have 4 ns in and out on their chain's clock, counted from the latency
 in Clock.
@@ -613,7 +618,7 @@ cluster are on ``pclk`` beside the APB registers, and the other 34 are on
 as a scan flop with SE and SI tied low. The spares take 37.5 um2 (release 1.1
 release run).
 
-In release 1.3 every spare cell is unused, because STATUS.sat, which release
+In releases 1.3 and 1.4 every spare cell is unused, because STATUS.sat, which release
 1.2 made from 120 of them, is synthesized with the rest of the column. The
 floorplan check (``make check-targets``) counts the spares apart from the
 design's cells. The share check (``make check-shares``) counts an unused spare

@@ -31,16 +31,21 @@ its figures come from its release run, one ``make signoff`` of that commit from
 a clean checkout (run record *Release 1.2*), whose layouts are the same as the
 working build's (run record *Release 1.2 working build*).
 
-Release 1.3 is the current release. It lowers the engine's power and changes
-nothing at the ports, which behave as in release 1.2 cycle for cycle. The RTL is
-release 1.2's, built in the base layers of both levels, and the tile has a new
-clock tree (see Power and Tile clock tree). Its release run, one ``make
-signoff`` of commit 31f2e9d from a clean checkout (run record *Release 1.3*),
-gave SIGNOFF PASS at both levels with the working build's layouts (run record
-*Release 1.3 working build*), and its figures are the ones given here. Further
-DRC draws after that run found two markers of the kit's rule M6.W.3 on one jog
-of the engine's clock spine, so release 1.3's layout is not yet clean (see
-Clock tree).
+Release 1.3 lowers the engine's power. Its RTL is release 1.2's, built in the
+base layers of both levels, and the tile has a new clock tree (see Power and
+Tile clock tree). Its release run, one ``make signoff`` of commit 31f2e9d from a
+clean checkout (run record *Release 1.3*), gave SIGNOFF PASS at both levels, but
+a later DRC draw found two markers of the kit's rule M6.W.3 on one jog of the
+engine's clock spine (see Clock tree).
+
+Release 1.4 is the current release. The core copies a configuration request only
+once it has seen it low since its reset ended (see Resets), which changes the
+ports' behaviour after a core reset that cuts off a configuration send, and the
+hold-buffer share check counts the tile's port hold buffers. The tile's layout
+is release 1.3's; the engine is laid out again from the mended RTL. Its release
+run, one ``make signoff`` of commit d9c3c59 from a clean checkout (run record
+*Release 1.4*), gave SIGNOFF PASS at both levels, and that record gives its
+figures.
 
 
 Function and pass protocol
@@ -500,7 +505,8 @@ final engine of release 1.2 by the scan shift simulation (``make sim-scan``,
 release run of release 1.2), and every flip-flop counts once. Release 1.1 had 1,877 in
 each of chains 8 and 9 and 170 in chain 10. Release 1.3 stitches the control
 column's chains again with the registers of STATUS.sat synthesized among the
-others, and its lengths are given in the run record *Release 1.3 working build*.
+others, and its lengths are given in the run record *Release 1.3 working build*,
+those of release 1.4 in the run record *Release 1.4*.
 
 ASAP7's scan flop (SDFH) has only a QN output, so every chain inverts between
 cells. The turn-around flop is a plain flop with a QN output (DFFHQN) and
@@ -881,7 +887,7 @@ the design's cells and prints them on a separate line. The share check
 neither share. A spare in use counts by its function. A used spare buffer, or a
 used spare inverter that drives another used spare inverter, counts as a hold
 buffer, because a metal fix puts one in only to delay a short path, and any
-other used spare counts as logic. In release 1.3 every spare cell is unused.
+other used spare counts as logic. In releases 1.3 and 1.4 every spare cell is unused.
 The field takes 37.5 um2, about 1% of the column's cell area, and every cluster
 lies within 1.8 um of its centre in release 1.1.
 
@@ -898,9 +904,10 @@ metal to the ``pclk`` leaf net of the APB registers. The patch scripts and the
 copy of release 1.1's RTL that the base was built from are kept at commit
 ac77f63, and the run record *Release 1.2 working build* describes them.
 
-Release 1.3 builds the same RTL in the base layers of both levels. STATUS.sat
-is synthesized with the rest of the control column, no spare cell is used, and
-the flow has no base, patch or frozen comparison any more.
+Release 1.3 builds the same RTL in the base layers of both levels, and release
+1.4 builds its mended RTL the same way. STATUS.sat is synthesized with the rest
+of the control column, no spare cell is used, and the flow has no base, patch or
+frozen comparison any more.
 
 
 Clock tree
@@ -912,7 +919,9 @@ tile columns. The spine is a balanced tree along the middle channel on M6, at
 double width (64 nm) and double spacing. That width is not in M6's width table
 (32, 160, 288, 416 and 544 nm), and the kit's rule M6.W.3 flags it on M6 pieces
 shorter than 641 nm: the spine of release 1.3's release run breaks it on one
-0.592 um jog (run record *Release 1.3*). A spine at 96 nm is not in the table
+0.592 um jog (run record *Release 1.3*). Release 1.4's spine has no M6 piece that
+short, but nothing in the flow prevents one (run record *Release 1.4*). A spine
+at 96 nm is not in the table
 either (run record *Engine clock spine at triple width*); the next legal width
 is 160 nm, at 72 nm of spacing. Its root drives two branches to the middle of each
 half, each of those drives two branches to the middle of each pair of columns,
