@@ -256,6 +256,14 @@ drc --seed N``, each in its own output folder:
      - 304
      - 629
      - 0
+   * - Seed 2
+     - 304
+     - 744
+     - 0
+   * - Seed 4
+     - 304
+     - 843
+     - 0
 
 Each window was located from the middle of its small top-level shapes, by a
 short script written to count them and not part of the project.
@@ -331,7 +339,7 @@ Open
   been built.
 - The engine's setup margin fell from +29.2 to +21.1 ps with the new
   placement; the worst paths were not compared with release 1.3's.
-- Only 629 of the engine's 1,520 windows have been drawn on this layout. The
+- Only 843 of the engine's 1,520 windows have been drawn on this layout. The
   tile's layout is release 1.3's, whose six draws covered 74 of its 80
   windows; its six bottom-row windows at columns 0 and 3 to 7 were drawn by
   none.

@@ -29,7 +29,7 @@ Release 1.3, the previous release, stands on commit 31f2e9d: the tile's leaf clo
 | Hold buffers | under 8% of cell area | tile 4.42%, engine 4.42%, port hold buffers counted | tile 4.42% (3.29% without its port hold buffers), engine 5.01% | `make check-shares` |
 | SLVT cells | at most 28% | tile 1.72%, engine 22.06% | 1.72%, 21.81% | `make check-shares` |
 | Static IR drop | 1% in the tile, 2% at the top | tile 0.265%, engine 0.835% | 0.265%, 0.835% | sign-offs |
-| DRC and LVS | clean | no marker on the judged rules in the release run's sign-offs (tile 36, engine 304 windows) nor in the engine's further draws with seeds 1 and 3 (629 of its 1,520 windows in all); LVS clean | two M6.W.3 markers in the engine's seed 3 draw | sign-offs, `--seed` draws |
+| DRC and LVS | clean | no marker on the judged rules in the release run's sign-offs (tile 36, engine 304 windows) nor in the engine's further draws with seeds 1 to 4 (843 of its 1,520 windows in all); LVS clean | two M6.W.3 markers in the engine's seed 3 draw | sign-offs, `--seed` draws |
 | Outline and pins | release 1.2's | die areas 7,204.3 and 151,415.3 um2; tile 687 signal and 2 supply pins equal to release 1.2's abstract, engine 5,650 signal and 2 supply pins equal | the same | sign-offs, `make check-pins` |
 | Spare cells | | 306 placed, none used, 2 flops on `pclk` | the same | engine placement, `make check-shares` |
 | Scan chains | every chain shifts | 11 chains; control column 1,881, 1,881 and 171 flops | 1,880, 1,881 and 171 | `make sim-scan` |
@@ -53,7 +53,7 @@ Open and known weaknesses:
 - The engine's clock spine is routed on M6 at 64 nm (the non-default rule `clock_spine` of the engine's clock tree stage). M6's width table in the kit's LEF lists 32, 160, 288, 416 and 544 nm, so 64 nm is not a legal width, and the deck flags any M6 piece of an even multiple of 32 nm that is shorter than 641 nm (M6.W.3). Release 1.3's engine had one such piece, a 0.592 um jog of `clock_node_east_west_out`, found by a further DRC draw (run record *Release 1.3*). Release 1.4's engine has none: its DEF holds no M6 piece of a non-default-rule net shorter than 641 nm, and no DRC draw of it found a marker. But the flow does not prevent such a jog, and the non-default rule's spacing of 64 nm is under the LEF's 72 nm beside wires wider than 33 nm; sign-off's routing check, which holds such nets to the LEF's spacing, found no pair that close. An engine built with the spine at 96 nm (commit e06895d, run record *Engine clock spine at triple width*) failed sign-off's routing and IR checks. A spine at 160 nm with 72 nm of spacing, with a fed rail beside the tile rows for the hold buffers of the south and north strips, is the correction; it has not been built.
 - The tile's clock latency at SS now reaches down to 129.4 ps against the floor of 120 ps (146.9 ps in release 1.2), and the block skew is 83.2 ps against the limit of 100 ps (65.9 ps in release 1.2). After routing, the tile's leaves spread over 25.0 ps, where the pads had matched them within 19 ps on global route estimates, and the tile's registers sit 12 ps earlier on average.
 - The clock transition at the tile's registers reads 45.2 ps at TT against sign-off's limit of 60 ps (21.0 ps with the old tree), because each BUFx4f leaf drives up to 24 registers.
-- DRC draws cover 629 of release 1.4's engine's 1,520 windows over three draws, and 74 of the tile's 80 over six draws of the same tile layout in release 1.3. The tile's six bottom-row windows at columns 0 and 3 to 7 were drawn by none of its draws.
+- DRC draws cover 843 of release 1.4's engine's 1,520 windows over five draws, and 74 of the tile's 80 over six draws of the same tile layout in release 1.3. The tile's six bottom-row windows at columns 0 and 3 to 7 were drawn by none of its draws.
 - Further power measures were weighed and left: a gate for the tag flops, narrower L2 rows, a hold budget at the weight inputs and the top's weight port buffers (run record *Release 1.3 power breakdown*).
 - The engine views' reset setup arcs, the engine's hold at SS through the tile's late view and the speed-dependent verdict on engine mutant 96 stand as in release 1.1 (see the *Release 1.1* record).
 
