@@ -73,7 +73,7 @@ ci:
 	$(MAKE) place-tile early-tile
 	$(MAKE) place-engine early-engine TILE_ABSTRACT_SOURCE=build/sme_tile/4_cts_trial.odb
 	$(MAKE) check-targets check-targets-fault
-	$(MAKE) sim-xreset sim-xreset-fault sim-latency sim-latency-fault
+	$(MAKE) sim-xreset sim-xreset-fault sim-latency sim-latency-fault sim-handshake sim-handshake-fault
 
 # Full sign-off of both levels from the built layouts, then the project's own checks
 .PHONY: signoff signoff-tile signoff-engine own-checks
