@@ -63,11 +63,11 @@ The test command, which CI runs:
 
     make ci
 
-It runs the model tests, the tile bench, the requantizer test and a dry run of a clean release run (`make -n signoff` on an empty build folder must name no target without a rule, and fails on a copy that lacks the rule of the engine's final extraction), then `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile and engine flows through placement, `signoff run --early` on both placed databases, the floorplan and scan target check with its fault run, and the reset and latency simulations with their fault runs.
+It runs the model tests, the tile bench, the requantizer test and a dry run of a clean release run (`make -n signoff` on an empty build folder must name no target without a rule, and fails on a copy that lacks the rule of the engine's final extraction), then `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile and engine flows through placement, `signoff run --early` on both placed databases, the floorplan and scan target check with its fault run, and the reset, latency and crossing handshake simulations with their fault runs.
 
 `make signoff` builds both levels to GDS, runs each level's release sign-off, the project's own checks with their fault runs, and then the hand-off package (`make handoff`), the pin check against release 1.2's abstracts and the checks that read the sign-off reports (the interface timing report and the hand-off SDC check). A release run compares its main figures with `runs/signoff.csv`, so a change that moves them is recorded first with `signoff run signoff/NAME.toml --record`. The engine's rows hold release 1.4's figures, recorded on its release layout after the release run; the tile's are release 1.3's, whose layout release 1.4 repeats.
 
-Other targets: `make test`, `make place-tile`, `make gds-tile`, `make place-engine`, `make gds-engine`, `make abstract-tile`, `make sims`, `make check-shares`, `make flat-timing`, `make check-model-flat`, `make check-clock`, `make check-engine-view`, `make report-interfaces`, `make check-handoff-sdc`, `make handoff`, `make report-turn-clock`, and these:
+Other targets: `make test`, `make place-tile`, `make gds-tile`, `make place-engine`, `make gds-engine`, `make abstract-tile`, `make sims`, `make sim-handshake`, `make check-shares`, `make flat-timing`, `make check-model-flat`, `make check-clock`, `make check-engine-view`, `make report-interfaces`, `make check-handoff-sdc`, `make handoff`, `make report-turn-clock`, and these:
 
 - `make power-breakdown` gives the sign-off power of both levels by group, unit, clock branch, Vt flavour and role, read from `POWER_RUN` (by default `build/signoff`), with its fault run `make power-breakdown-fault`.
 - `make power-carried-tile POWER_DB=DATABASE` gives a tile database's power at TT with the activity of a sign-off power run on the same synthesized netlist (`POWER_ACTIVITY`, by default `build/signoff/sme_tile/activity/activity.tcl`). It takes a minute or two and suits a change of buffers alone. Its fault run is `make power-carried-tile-fault`.
